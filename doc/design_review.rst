@@ -1,0 +1,80 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the statement of work, by working concrete cases through it. Each finding below has a failing case. The plan already carries each fix, and the last column names the bench run, check or flow run that covers it. Findings 12 and 13 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The core reset falls 400 ps into a cycle in which an input beat and an output beat are both being transferred. With asynchronous assertion the port flops still read 1 at the next edge, so a beat is taken while the logic behind it is being reset, and any flop may go metastable.
+     - high
+     - The reset is asserted and released through a two-flop synchronizer. ``in_ready`` and ``out_valid`` are gated by the synchronized reset.
+     - bench runs ``core_reset``, ``fabric_reset``, ``both_resets``; the four-state reset simulation
+   * - 2
+     - A depth write that waits for a descriptor makes a read behind it return the old depth, and a read answered at the end of an earlier job returns a later write.
+     - high
+     - Reads pass through the descriptor queue. Writes take effect as they leave it, and a read samples the configuration there. Status counters are sampled when the response is sent.
+     - bench run ``directed``; *Lousada-VOX interface*, section *Requests that meet on one resource*
+   * - 3
+     - Level shift, sign select, a seven-row reduction and a 20-bit add in one stage take about 1,030 to 1,120 ps in LVT at SS against 884 ps.
+     - high
+     - The shift moves to RD, DS keeps carry-save form, BC does the carry-propagate add and the rest of the bounds, with a registered copy per lane group.
+     - placed timing at SS of the trial netlist, worst paths by loop stage in the run records
+   * - 4
+     - Five stack macros beside an 83 um spine do not fit, and the lane operand bus would cross them on M6 alone, using 84% of its tracks.
+     - high
+     - All eight front macros stand in one north row in facing pairs, with no macro between the spine and a lane.
+     - first placement with the macro row, and the congestion map, in the run records
+   * - 5
+     - With four lanes, octants 4 to 7 reach LC in cycle 7 and WB in cycle 8, so the loop is 8 cycles.
+     - medium
+     - A 4-lane build must take BC's carry-save form directly and still close in 7 cycles. The trial netlist is built with 8 lanes.
+     - bench run ``loop_latency``, which fails for a loop of 8 cycles
+   * - 6
+     - A core reset after beat 1 of a descriptor, with the dispatcher not reset, makes ingress decode beat 2 as a header, and every later packet is shifted. An unknown 3-beat kind does the same.
+     - medium
+     - Every beat carries a start bit and its index. After a reset or an unknown kind, ingress drops beats until a start beat.
+     - bench runs ``framing`` and ``core_reset``
+   * - 7
+     - A depth of 11 puts level-8 frames of one slot on the next slot's root frame, depth 10 needs a 27-bit key, and depth 0 wraps the frame level.
+     - medium
+     - A configuration write with a depth outside 1 to 9 is dropped and counted.
+     - bench run ``depths``
+   * - 8
+     - The leaf-queue macros are single-port, and egress reads one slot's record from a macro in the cycle in which write-back writes another slot's record to it.
+     - medium
+     - Write-back wins, and egress reads again in the next cycle through a one-entry skid register.
+     - bench runs ``workload`` and ``stalls``; macro models that fail on two accesses in one cycle
+   * - 9
+     - Setup's root-frame write meets a write-back push on the stack's one write port, its job-table write meets a loop read, and ingress writes meet setup reads on the descriptor queue.
+     - medium
+     - IS leaves one bubble a job for setup's writes, and ingress wins on the descriptor queue.
+     - the macro models in every bench run; bench run ``stalls`` with all 12 slots busy
+   * - 10
+     - At 48,000 cells of 0.15 um2 and 6,775 um2 of macros, a core of 215 by 135 um is 48% utilized, not 52%.
+     - medium
+     - The core is about 207 by 130 um, and the outline is set from synthesis at RTL freeze.
+     - the floorplan check on the placed design (aspect ratio and utilization)
+   * - 11
+     - The plan credited the throughput to the oldest job alone. A cycle model gives about 58% for one job alone and about 80% for the workload, so the margin comes from younger slots filling their partitions.
+     - low
+     - The reasoning was corrected. Partition size and oldest-first issue stay.
+     - ``FIGURE node_rate_pct`` of bench run ``workload``, held to at least 60 by the limits
+   * - 12
+     - The check on dropped leaves compared the wrong sets. With a margin one unit too small the design drops a leaf that exact arithmetic keeps, and a model that is bit-exact to the design drops it too, so nothing is reported. The check on extra leaves kept by the design would instead fail a correct design, since the margin is meant to keep a few.
+     - high
+     - The model reports every leaf that the double-precision test keeps and the fixed-point test drops, and fails on any. Extra leaves are only counted.
+     - the model's own test, which lowers the margin and expects the check to fail
+   * - 13
+     - A job has sent ten records when the core alone is reset, and the dispatcher sends the same tag again. The output then carries forty records under one tag, and a checker that was not reset cannot tell which ten are stale.
+     - medium
+     - Every output response carries a ``first`` flag on its first beat, including a lone end-of-job beat, and a checker discards an unfinished response when it sees the flag.
+     - bench runs ``core_reset`` and ``both_resets``, whose checker applies that rule and is not reset with the core

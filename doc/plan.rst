@@ -1,0 +1,172 @@
+=======================
+Lousada-VOX design plan
+=======================
+
+Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator. For each job, one oriented bounding box (OBB) that covers a robot link over a trajectory segment, it returns the octree leaves of the workspace that the box may overlap. The chip carries four identical copies. This plan is the block's specification. It is built flat as one level, ``voxelizer``, in ASAP7 at 1.1 GHz with ten SRAM macros. The port-level behavior is in *Lousada-VOX interface*.
+
+Octree
+======
+
+The root is a cube of side 2^17 workspace units whose minimum corner is the configured origin. A node at level ``l`` has side 2^(17-l) and half side ``a(l)`` = 2^(16-l). Leaves are at level ``D``, the configured depth (1 to 9), so a leaf at depth 9 has a side of 256 units. A node's child ``o`` (0 to 7) is its octant whose bit 0, 1 and 2 select the upper half in x, y and z. The sign vector of child ``o`` is ``s(o)`` with ``s_m`` = +1 where bit ``m`` is set and -1 otherwise.
+
+Arithmetic
+==========
+
+The block runs the separating-axis test between the box and every node that it visits. All values are integers. ``>>>`` is an arithmetic right shift (floor division by a power of two) and ``>>`` a logical one.
+
+Axes
+----
+
+The 15 axes ``k`` are numbered as follows. Each axis has three components ``C[k][m]`` (m = 0, 1, 2), each a signed copy of one entry ``E`` (sign ``sigma`` = +1 or -1) or 0. ``U`` is 65536, the unit in Q1.16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - axis
+     - components ``C[k][m]``
+   * - 0, 1, 2
+     - world axis ``i`` = k
+     - ``U`` at m = i, 0 elsewhere
+   * - 3, 4, 5
+     - box axis ``j`` = k - 3
+     - ``R[m][j]`` for m = 0, 1, 2
+   * - 6 + 3i + j
+     - world axis ``i`` cross box axis ``j``
+     - 0 at m = i, ``-R[i+2][j]`` at m = i+1, ``+R[i+1][j]`` at m = i+2 (indices mod 3)
+
+The axis norm is ``N[k]`` = sum over m of ``|C[k][m]|``, so 65536 for the world axes.
+
+Job setup
+---------
+
+With ``T_m = center_m - origin_m - 65536`` (exact), setup forms for each axis:
+
+- the root projection ``P0[k] = (sum over m of C[k][m] * T_m) >>> 16``, stored as 18-bit two's complement (wrapped);
+- the box radius ``B[k]``, stored as 18-bit unsigned (wrapped):
+
+  - world axis ``i``: ``(half_0 |R[i][0]| + half_1 |R[i][1]| + half_2 |R[i][2]|) >> 16``
+  - box axis ``j``: ``half_j``
+  - cross ``(i, j)``: ``(half_{j+1} |R[i][j+2]| + half_{j+2} |R[i][j+1]|) >> 16`` (indices mod 3)
+
+The world-axis projections need no product, and the other 12 projections and 12 radii need 54 products of 18 by 18 bits in all, which the one shared multiplier forms in a three-stage pipeline.
+
+Node test
+---------
+
+Moving from a node at level ``l-1`` to its child ``o`` at level ``l`` subtracts the step
+
+``S(l, o)[k] = sum over m of s_m(o) * sigma[k][m] * (E[k][m] >>> l)``
+
+from each projection, where ``E[k][m] >>> l`` is the entry shifted before its sign is applied (for a world axis, ``U >>> l``). The projections ``P[k]`` of a node are the root projections minus the steps along its path. They are computed on 20 bits and stored in a frame on 18 bits.
+
+A node's projections are formed on 20 bits from the nearest frame above it (*Traversal loop*), sign-extended from its stored 18 bits, minus the steps below that frame, and a frame stores them wrapped to 18 bits. The root frame holds ``P0``.
+
+A node at level ``l`` (1 to ``D``) survives when, on every axis,
+
+``|P[k]| <= B[k] + (N[k] >> l) + M(l)``, with the margin ``M(l) = 3l + 3``.
+
+Margin
+------
+
+Every term of a step is floored, so each level adds less than one unit of error per non-zero component, at most three per axis, and the root projection adds less than one. The radius has less than one unit of error from ``B[k]`` and less than one from ``N[k] >> l``. Against exact arithmetic on the same inputs, a projection at level ``l`` is therefore off by less than 3l + 1 and the bound by less than 2, so both sides are integers within 3l + 3 of each other. ``M(l)`` = 3l + 3 makes the test conservative: a node that the exact test keeps is always kept. At depth 9 the margin is 30 units against a leaf side of 256.
+
+Inside the legal range of *Lousada-VOX interface*, section *Job descriptor*, every projection of a surviving node fits 18 bits and every bound fits 19, so no stored value wraps.
+
+What a job returns
+------------------
+
+The root is always expanded. A node at level 1 to ``D`` - 1 is expanded if it survives and its parent was expanded. Expanding a node tests its eight children. For every expanded node at level ``D`` - 1 whose surviving children form a non-zero mask, the job returns one record with that node's key and mask. Each expansion counts one in ``EXPANSION_COUNT``, so a job makes one expansion for the root plus one for each surviving node at levels 1 to ``D`` - 1.
+
+The reference model computes this set exactly, and separately runs the same test in double precision on the same inputs. It reports every leaf that the double-precision test keeps and the fixed-point test drops (which must be none) and, as a plain count, the extra leaves that the fixed-point test keeps.
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memory
+   * - ingress
+     - ``ingress``
+     -
+   * - descriptor queue
+     - ``descriptor_queue``
+     - one ``fakeram7_64x256``, 32 packets of two words
+   * - job setup
+     - ``job_setup``, ``setup_multiplier``
+     -
+   * - job table
+     - ``job_table``
+     - two ``fakeram7_64x256`` read as one 512-bit word per slot
+   * - scheduler
+     - ``scheduler``
+     - remaining-child masks in flops
+   * - frame stack
+     - ``frame_stack``
+     - five ``fakeregfile_128x64``, one 320-bit frame per address {slot, level}
+   * - loop datapath (RD, DS, BC)
+     - ``loop_datapath``
+     -
+   * - test lanes
+     - ``test_lane`` (``LANES`` copies)
+     -
+   * - write-back
+     - ``write_back``
+     -
+   * - leaf queue
+     - ``leaf_queue``
+     - two ``fakeram7_256x32``, 12 partitions of 40 records
+   * - egress
+     - ``egress``
+     -
+   * - registers
+     - ``config_registers``
+     -
+   * - pass-through
+     - ``map_passthrough``
+     -
+
+Every kept packet enters the descriptor queue. Job setup takes packets from it in order. A configuration write updates the registers, a register read takes a slot and samples a configuration register, and a descriptor takes a slot, forms its root projections and radii with the shared multiplier and writes the job table word and the root frame. Slots are taken from a ring of 12 in arrival order and freed when egress has sent the slot's last beat.
+
+Traversal loop
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - IS
+     - pick one eligible slot, oldest first, and its next node, send the stack and job-table addresses
+   * - RD
+     - frame and job word from the macros, rotation entries shifted by level
+   * - DS
+     - sign select and carry-save sum of the frame projections and the descend steps, first half of the level bounds
+   * - BC
+     - carry-propagate add, rest of the bounds, registered copies for each group of lanes
+   * - LA
+     - each lane subtracts its octant's step on 15 axes
+   * - LC
+     - each lane compares with the bounds and reduces 15 results to one bit
+   * - WB
+     - survivor mask, frame push, leaf-parent mask or leaf record, slot state update
+
+A slot's next issue can follow its WB in the next cycle, so a popped frame yields that job's next frame in 7 cycles. Frames exist for levels 0 to ``D`` - 3 at stack address {slot, level}. A frame holds the node's projections, its key, its level and the mask of its surviving children. The children of a frame at level ``D`` - 3 (level ``D`` - 2) are issued back to back and their masks kept in a small table per slot. Their surviving children, the leaf parents, are then issued back to back in Z-order, each formed in DS from the frame with two steps. With ``D`` = 1 or 2 the root frame alone serves. A leaf-parent issue waits only for room in its slot's leaf-queue partition.
+
+Leaf queue and egress
+---------------------
+
+Records of a slot go into its partition of 40 records. The oldest slot's records go straight to egress while its partition is empty. A slot may issue a leaf-parent expansion only while its partition has room for every record that it has in flight, so the oldest job can always finish. A write-back write wins over an egress read on the same macro, and egress reads again in the next cycle through a one-entry skid register.
+
+Throughput
+----------
+
+The peak rate is one expansion per cycle. The node rate of a run is expansions divided by (cycles times ``LANES``/8), from the first accepted beat to the last output beat. On the sustained workload (64 jobs at depth 8, half-extents uniform from 1 to 8 leaf sizes per axis, uniform random rotations, centers in the inner three quarters of the workspace, source always valid, sink always ready) it must be at least 60%.
+
+Clocks and resets
+=================
+
+``clk_core`` runs at 1.1 GHz (period 0.909 ns) and ``clk_fabric`` at 1.0 GHz, asynchronous to it, clocking only the pass-through. Scan shift runs both at 100 MHz. Each clock domain has its own active-low reset, asserted and released through a two-flop synchronizer, so every other flop is reset synchronously. ASAP7 has no scan flop with an asynchronous reset, which rules out asynchronous assertion.
