@@ -1,0 +1,65 @@
+module descriptor_queue (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         write_valid,
+  input  logic         write_word,
+  input  logic [255:0] write_data,
+  input  logic         commit,
+  output logic         full_next,
+  output logic         nearly_full_next,
+
+  output logic         not_empty,
+  input  logic         read_request,
+  input  logic         read_word,
+  output logic         read_grant,
+  output logic [255:0] read_data,
+  input  logic         pop
+);
+
+  logic [4:0] tail_q;
+  logic [4:0] head_q;
+  logic [5:0] count_q;
+  logic [5:0] count_next;
+
+  // packet pointers
+  always_comb begin
+    count_next = count_q;
+    if (commit && !pop)
+      count_next = count_q + 6'd1;
+    else if (pop && !commit)
+      count_next = count_q - 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_q <= '0;
+      head_q <= '0;
+      count_q <= '0;
+    end else begin
+      count_q <= count_next;
+      if (commit)
+        tail_q <= tail_q + 5'd1;
+      if (pop)
+        head_q <= head_q + 5'd1;
+    end
+  end
+
+  assign full_next = count_next[5];
+  assign nearly_full_next = count_next >= 6'd31;
+  assign not_empty = count_q != 6'd0;
+
+  // ingress writes win, setup reads in a free cycle
+  assign read_grant = read_request && !write_valid;
+
+  desc_ram u_ram (
+    .clk           (clk),
+    .write_request (write_valid),
+    .write_address ({tail_q, write_word}),
+    .write_data    (write_data),
+    .read_request  (read_grant),
+    .read_address  ({head_q, read_word}),
+    .read_data     (read_data)
+  );
+
+endmodule

@@ -1,0 +1,43 @@
+include = "signoff/voxelizer.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and reaches only its own domain's two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched by the flow after synthesis, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
