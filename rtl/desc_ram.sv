@@ -21,7 +21,7 @@ module desc_ram (
     .rd_out  (read_data)
   );
 
-  // single port: the arbiter in front must never grant both
+  // the arbiter in front never grants both requests of the single port
   always_ff @(posedge clk) begin
     assert ((write_request && read_request) !== 1'b1);
   end

@@ -38,7 +38,7 @@ module egress (
   localparam logic [1:0] BEAT_END = 2'd1;
   localparam logic [1:0] BEAT_REGISTER = 2'd2;
 
-  // an output entry: the beat, whether it ends its response, and a status counter to fill in
+  // output entry with the beat, its last flag and the status counter to fill in
   typedef struct packed {
     logic [63:0] data;
     logic        last;
@@ -62,6 +62,7 @@ module egress (
   logic [24:0]      record_count;
   logic             any_record_q;
 
+  logic             stale_q;
   logic             room;
   logic             push;
   entry_t           push_entry;
@@ -118,14 +119,25 @@ module egress (
     end
   end
 
-  assign current_is_read = is_read[current_slot];
-  assign current_tag = tag[current_slot];
-  assign current_address = address[current_slot];
-  assign current_value = value[current_slot];
+  // the current slot's information is registered; it is stale for one cycle after the
+  // slot moves on or is written, and formatting waits for that cycle
+  always_ff @(posedge clk) begin
+    current_is_read <= is_read[current_slot];
+    current_tag <= tag[current_slot];
+    current_address <= address[current_slot];
+    current_value <= value[current_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stale_q <= 1'b1;
+    else
+      stale_q <= advance || (slot_write && slot_write_index == current_slot);
+  end
   assign current_done = done_q[current_slot];
 
   // response formatting
-  assign room = !skid_valid_q;
+  assign room = !skid_valid_q && !stale_q;
 
   always_comb begin
     push = 1'b0;
@@ -184,8 +196,8 @@ module egress (
   assign source_valid = skid_valid_q || push;
   assign load_entry = skid_valid_q ? skid_q : push_entry;
 
-  // a status response enters only an empty output register: no beat is taken in that
-  // cycle, so the counters it samples do not depend on out_ready
+  // a status response enters only an empty output register, so no beat is taken in that
+  // cycle and the counters it samples do not depend on out_ready
   assign load = source_valid && (load_entry.status ? !head_valid_q : head_open);
   assign status_index = load_entry.status_index;
 

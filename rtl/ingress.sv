@@ -162,7 +162,7 @@ module ingress (
     rotation_q <= beat_payload_q[107:0];
   end
 
-  // queue words: word 0 is beat 0 and the kind, word 1 is the rotation
+  // word 0 holds beat 0 and the kind, word 1 the rotation
   always_comb begin
     write_data = '0;
     if (write_word) begin

@@ -38,7 +38,7 @@ module job_setup (
   localparam int PRODUCTS = 54;
   localparam int RESULTS = 24;
 
-  // schedule entry: multiplicand kind and index, rotation entry, first, last, result
+  // schedule entry with multiplicand kind and index, rotation entry, first, last and result
   localparam logic [1:0] FROM_T = 2'd0;
   localparam logic [1:0] FROM_NEGATED_T = 2'd1;
   localparam logic [1:0] FROM_HALF = 2'd2;
@@ -327,12 +327,12 @@ module job_setup (
     end
   end
 
-  // the product pipeline runs without enables: products of one sum follow back to back
+  // the product pipeline has no enables, since the products of one sum follow back to back
   always_ff @(posedge product_clk) begin
     fetch_q <= SCHEDULE[ENTRY*issue_q +: ENTRY];
   end
 
-  // operand select: -t, and |R| * half as (-half) * R for a negative entry, come from negation
+  // operands, where -t and |R| * half = (-half) * R for a negative entry come from negation
   assign fetch_kind = fetch_q[14:13];
   assign fetch_index = fetch_q[12:11];
   assign fetch_rotation = fetch_q[10:7];

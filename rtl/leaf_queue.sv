@@ -126,7 +126,7 @@ module leaf_queue (
       read_odd_q <= read_index_q[0];
   end
 
-  // per-slot state: records of the oldest slot that are not in the macros are the held ones
+  // per-slot state, where the records of the oldest slot outside the macros are the held ones
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int slot = 0; slot < SLOTS; slot++) begin

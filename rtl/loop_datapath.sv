@@ -42,7 +42,6 @@ module loop_datapath (
   // read stage
 
   logic signed [17:0] rotation [9];
-  logic [3:0]         read_shift;
   logic signed [17:0] read_rotation [9];
   logic signed [17:0] read_shifted [9];
   logic [17:0]        read_projection [15];
@@ -52,12 +51,11 @@ module loop_datapath (
     assign rotation[e] = job_word[18*e +: 18];
   end
 
-  assign read_shift = {1'b0, read_level} + 4'd1;
-
+  // the first step level is the frame level plus one, a fixed shift after the variable one
   always_ff @(posedge clk) begin
     for (int e = 0; e < 9; e++) begin
       read_rotation[e] <= rotation[e];
-      read_shifted[e] <= rotation[e] >>> read_shift;
+      read_shifted[e] <= (rotation[e] >>> read_level) >>> 1;
     end
     for (int k = 0; k < 15; k++)
       read_projection[k] <= frame[18*k +: 18];

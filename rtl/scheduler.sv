@@ -72,8 +72,14 @@ module scheduler (
     logic        finish_hit;
     logic [7:0]  current_lowest;
     logic [2:0]  current_index;
+    logic [7:0]  leaf_rows;
+    logic [7:0]  row_lowest;
+    logic [2:0]  row_index;
+    logic [7:0]  row_bits;
+    logic [7:0]  column_lowest;
+    logic [2:0]  column_index;
     logic [63:0] leaf_lowest;
-    logic [5:0]  leaf_index;
+    logic        leaf_last;
     logic        pop_found;
     logic [2:0]  pop_level;
     logic [7:0]  pop_mask;
@@ -82,9 +88,20 @@ module scheduler (
     assign grant_hit = grant[s];
     assign finish_hit = finish_valid && (finish_slot == 4'(s));
 
-    // next child and next leaf parent, lowest octant first
+    // next child, lowest octant first
     assign current_lowest = current & (~current + 8'd1);
-    assign leaf_lowest = leaf_bits & (~leaf_bits + 64'd1);
+
+    // leaf parents are picked as the lowest row of the table, then the lowest octant in it
+    for (genvar y = 0; y < 8; y++) begin : g_row
+      assign leaf_rows[y] = leaf_bits[8*y +: 8] != 8'd0;
+      for (genvar w = 0; w < 8; w++) begin : g_column
+        assign leaf_lowest[8*y+w] = row_lowest[y] && column_lowest[w];
+      end
+    end
+
+    assign row_lowest = leaf_rows & (~leaf_rows + 8'd1);
+    assign column_lowest = row_bits & (~row_bits + 8'd1);
+    assign leaf_last = (leaf_rows & ~row_lowest) == 8'd0 && (row_bits & ~column_lowest) == 8'd0;
 
     always_comb begin
       current_index = '0;
@@ -95,10 +112,18 @@ module scheduler (
     end
 
     always_comb begin
-      leaf_index = '0;
-      for (int b = 0; b < 64; b++) begin
-        if (leaf_lowest[b])
-          leaf_index = leaf_index | 6'(b);
+      row_index = '0;
+      row_bits = '0;
+      column_index = '0;
+      for (int y = 0; y < 8; y++) begin
+        if (row_lowest[y]) begin
+          row_index = row_index | 3'(y);
+          row_bits = row_bits | leaf_bits[8*y +: 8];
+        end
+      end
+      for (int w = 0; w < 8; w++) begin
+        if (column_lowest[w])
+          column_index = column_index | 3'(w);
       end
     end
 
@@ -150,11 +175,11 @@ module scheduler (
           slot_record[s] = 1'b1;
           // depth 2 descends one level from the root frame, deeper jobs two from the frame at D-3
           if (depth == 4'd2) begin
-            slot_first[s] = leaf_index[2:0];
+            slot_first[s] = column_index;
           end else begin
             slot_steps[s] = 2'd2;
-            slot_first[s] = leaf_index[5:3];
-            slot_second[s] = leaf_index[2:0];
+            slot_first[s] = row_index;
+            slot_second[s] = column_index;
           end
         end
         default: ;
@@ -194,7 +219,7 @@ module scheduler (
           end
           PhaseLeafParent: begin
             next_leaf_bits = leaf_bits & ~leaf_lowest;
-            if (next_leaf_bits == 64'd0) begin
+            if (leaf_last) begin
               if (pop_found) begin
                 next_level = pop_level;
                 next_current = pop_mask;
@@ -241,7 +266,11 @@ module scheduler (
             end
           end
           KindFanout: begin
-            next_leaf_bits[8*finish_octant +: 8] = finish_mask;
+            // constant selects; verilator misreads a variable one in the yosys netlist
+            for (int o = 0; o < 8; o++) begin
+              if (finish_octant == 3'(o))
+                next_leaf_bits[8*o +: 8] = finish_mask;
+            end
             if (phase == PhaseCollect && fanout_pending == 4'd1) begin
               if (leaf_bits != 64'd0 || finish_mask != 8'd0) begin
                 next_phase = PhaseLeafParent;

@@ -36,8 +36,8 @@ module setup_multiplier (
 
   assign extended = {{(WIDTH-20){multiplicand[19]}}, multiplicand};
 
-  // radix-4 booth rows, with the +1 of every negated row gathered in the last row;
-  // negate flips the sign of every digit, which gives -(multiplicand * multiplier)
+  // radix-4 booth rows and a last row with the +1 of every negated row. The negate
+  // input flips the sign of every digit, which negates the product.
   always_comb begin
     rows[DIGITS] = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
@@ -98,7 +98,7 @@ module setup_multiplier (
     accumulate_stage2_q <= accumulate_stage1_q;
   end
 
-  // stage 3: add the product to the running total, both kept in carry-save form
+  // stage 3, the running total in carry-save form
   assign previous_sum = accumulate_stage2_q ? total_sum : '0;
   assign previous_carry = accumulate_stage2_q ? total_carry : '0;
   assign level6_sum = stage2_q[0] ^ stage2_q[1] ^ previous_sum;

@@ -41,3 +41,7 @@ reason = "scan flops and chains are stitched by the flow after synthesis, and th
 
 [power]
 workload = "test=workload"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "a latch-based clock gate must be simulated as written, since a latch rewritten as a combinational block races the gated clock in Verilator"
