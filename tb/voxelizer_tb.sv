@@ -677,6 +677,18 @@ module voxelizer_tb;
       rotation[index] = index % 4 == 0 ? UNIT : 0;
   endfunction
 
+  // signed axis permutation with entries of exactly one unit
+  function automatic void random_permutation(output longint rotation[9]);
+    int order[3];
+    order[0] = random_range(0, 2);
+    order[1] = (order[0] + random_range(1, 2)) % 3;
+    order[2] = 3 - order[0] - order[1];
+    for (int index = 0; index < 9; index++)
+      rotation[index] = 0;
+    for (int i = 0; i < 3; i++)
+      rotation[3 * i + order[i]] = chance(50) ? UNIT : -UNIT;
+  endfunction
+
   function automatic void random_rotation(output longint rotation[9]);
     real u1;
     real u2;
@@ -687,21 +699,13 @@ module voxelizer_tb;
     real z;
     real matrix[9];
     int choice;
-    int order[3];
     choice = random_range(0, 9);
     if (choice == 0) begin
       identity(rotation);
       return;
     end
     if (choice == 1) begin
-      // signed axis permutation with entries of exactly one unit
-      order[0] = random_range(0, 2);
-      order[1] = (order[0] + random_range(1, 2)) % 3;
-      order[2] = 3 - order[0] - order[1];
-      for (int index = 0; index < 9; index++)
-        rotation[index] = 0;
-      for (int i = 0; i < 3; i++)
-        rotation[3 * i + order[i]] = chance(50) ? UNIT : -UNIT;
+      random_permutation(rotation);
       return;
     end
     u1 = random_unit();
@@ -759,6 +763,51 @@ module voxelizer_tb;
       center[m] = plan_origin[m] + random_range(first, last);
     end
     random_rotation(rotation);
+    send_job(8'(random32()), center, half, rotation, gap);
+  endfunction
+
+  // A box with world-aligned axes whose face lies exactly at the bound of the nodes of one level beside a
+  // plane of that level, so that the lanes compare a projection equal to its bound on every axis that the
+  // face meets. The box is centred on planes of the same level on the other two axes, which puts the nodes
+  // that it touches in all four octants around the plane.
+  function automatic void send_touching_job(input int level, input int axis, input bit above, input int gap = -1);
+    longint center[3];
+    longint half[3];
+    longint rotation[9];
+    longint side;
+    longint leaf;
+    longint largest;
+    longint radius;
+    longint reach;
+    longint offset;
+    int planes;
+    side = 64'sd1 <<< (17 - level);
+    leaf = 64'sd1 <<< (17 - plan_depth);
+    largest = leaf * 2 > 32768 ? 32768 : leaf * 2;
+    planes = 1 << (level - 1);
+    if (chance(50))
+      identity(rotation);
+    else
+      random_permutation(rotation);
+    for (int m = 0; m < 3; m++)
+      half[m] = random_range(0, int'(largest));
+    radius = 0;
+    for (int j = 0; j < 3; j++)
+      radius += half[j] * magnitude(rotation[3 * axis + j]);
+    reach = (radius >> 16) + 3 * level + 3;
+
+    // the plane on the touching axis keeps the box inside the workspace
+    for (int m = 0; m < 3; m++) begin
+      offset = side * (2 * random_range(0, planes - 1) + 1);
+      if (m == axis) begin
+        offset = above ? offset + reach : offset - reach;
+        if (offset < 0)
+          offset += 2 * side * ((-offset + 2 * side - 1) / (2 * side));
+        if (offset > 131071)
+          offset -= 2 * side * ((offset - 131071 + 2 * side - 1) / (2 * side));
+      end
+      center[m] = plan_origin[m] + offset;
+    end
     send_job(8'(random32()), center, half, rotation, gap);
   endfunction
 
@@ -1088,6 +1137,12 @@ module voxelizer_tb;
     center = '{256 * 77, 256 * 91 + 255, 256 * 3 + 128};
     send_job(8'h04, center, half, rotation);
 
+    // faces exactly at the bound, at every level, on every world axis, from both sides
+    for (int level = 1; level <= 9; level++)
+      for (int axis = 0; axis < 3; axis++)
+        for (int above = 0; above < 2; above++)
+          send_touching_job(level, axis, above == 1);
+
     send_read(ADDRESS_JOB_COUNT);
     send_read(ADDRESS_RECORD_COUNT);
     send_read(ADDRESS_EXPANSION_COUNT);
@@ -1107,6 +1162,8 @@ module voxelizer_tb;
     packets = 260;
     for (int count = 0; count < packets; count++) begin
       send_random_packet(1'b1, 1'b1, 150);
+      if (chance(15))
+        send_touching_job(random_range(1, plan_depth), random_range(0, 2), chance(50));
       while (drive_queue.size() > 24)
         @(negedge clk_core);
     end
@@ -1185,6 +1242,36 @@ module voxelizer_tb;
     wait_idle();
   endtask
 
+  // A reset of minimum length at each cycle of a window over the walks that follow a start, with all 12
+  // slots taken and the job in slot 2 the oldest. The loop pipeline keeps its slot numbers through the
+  // reset, so a walk issued just before it must not come back to life; the first read after the reset
+  // finds no expansion.
+  task automatic reset_during_walks();
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    abandon_at_reset = 1'b1;
+    core_reset_now(4);
+    plan_depth = 9;
+    send_read(ADDRESS_EXPANSION_COUNT, 8'h00, 0);
+    drive_queue[drive_queue.size() - 1].releases = 16'(core_resets_released + 1);
+    wait_idle();
+    for (int delay = 0; delay < 48; delay++) begin
+      // slot 0 answered the last read, slot 1 takes this one and slots 2 to 11 and 0 the jobs
+      send_read(ADDRESS_DEPTH, 8'h00, 0);
+      send_random_job(400, 0, 131071, 0, 150);
+      for (int count = 0; count < 10; count++)
+        send_random_job(150, 0, 131071, 0);
+      wait (drive_queue.size() == 0 && !drive_have_next && !drive_offering);
+      wait_core(delay);
+      core_reset_now(4);
+      plan_depth = 9;
+      send_read(ADDRESS_EXPANSION_COUNT, 8'h00, 0);
+      drive_queue[drive_queue.size() - 1].releases = 16'(core_resets_released + 1);
+      wait_idle();
+    end
+    abandon_at_reset = 1'b0;
+  endtask
+
   task automatic run_core_reset();
     longint center[3];
     longint half[3];
@@ -1251,6 +1338,8 @@ module voxelizer_tb;
       traffic_on = 1'b0;
       wait_idle();
     end
+
+    reset_during_walks();
   endtask
 
   task automatic run_fabric_reset();
