@@ -2,50 +2,65 @@ module lane_array #(
   parameter int LANES = 8
 ) (
   input  logic               clk,
-  input  logic [3:0]         lane_level,
-  input  logic [1:0][299:0]  node_projection,
+  input  logic               carry_valid,
+  input  logic [299:0]       carry_sum,
+  input  logic [299:0]       carry_carry,
+  input  logic [619:0]       carry_step,
+  input  logic [29:0]        carry_wrap,
+  input  logic [LANES/4-1:0][299:0] node_projection,
   input  logic [619:0]       lane_step,
-  input  logic [269:0]       radius,
-  input  logic [215:0]       scaled_norm,
-  output logic [LANES-1:0]   survivor
+  input  logic [161:0]       lane_entry,
+  input  logic [299:0]       bound,
+  output logic [7:0]         survivor
 );
 
-  // bounds, formed in the add stage beside the lanes
-  logic [4:0]   margin;
-  logic [299:0] bound_value;
-  logic [1:0][299:0] bound;
+  localparam int Groups = LANES / 4;
+  localparam int Halves = 8 / LANES;
 
-  assign margin = {lane_level, 1'b0} + {1'b0, lane_level} + 5'd3;
+  logic [Groups-1:0][299:0] lane_bound;
+  logic [LANES-1:0]         survive;
 
-  for (genvar k = 0; k < 15; k++) begin : g_bound
-    logic [19:0] norm_term;
-
-    if (k < 3) begin : g_world
-      assign norm_term = lane_step[20*30 +: 20];
-    end else begin : g_rotated
-      assign norm_term = {2'd0, scaled_norm[18*(k-3) +: 18]};
+  // eight lanes: one registered copy of the bounds for each group of four
+  // four lanes: the carry stage's bounds, held for the second half
+  if (Halves == 1) begin : g_bound_copy
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < Groups; g++)
+        lane_bound[g] <= bound;
     end
-
-    assign bound_value[20*k +: 20] = {2'd0, radius[18*k +: 18]} + norm_term + {15'd0, margin};
+  end else begin : g_bound_direct
+    assign lane_bound[0] = bound;
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++)
-      bound[g] <= bound_value;
-  end
-
-  // lanes 0 to 3 and 4 to 7 each read their own copy of the projections and bounds
-  // a step value feeds only two or four lanes and has one copy
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     test_lane #(
-      .OCTANT (i)
+      .OCTANT (i),
+      .HALVES (Halves)
     ) u_lane (
       .clk             (clk),
+      .first_half      (carry_valid),
+      .carry_sum       (carry_sum),
+      .carry_carry     (carry_carry),
+      .carry_step      (carry_step),
+      .carry_wrap      (carry_wrap),
       .node_projection (node_projection[i/4]),
       .lane_step       (lane_step),
-      .bound           (bound[i/4]),
-      .survive         (survivor[i])
+      .lane_entry      (lane_entry),
+      .bound           (lane_bound[i/4]),
+      .survive         (survive[i])
     );
+  end
+
+  // four lanes test octants 0 to 3 in the carry stage and 4 to 7 one cycle later
+  if (Halves == 1) begin : g_one_half
+    assign survivor = survive;
+  end else begin : g_two_halves
+    logic [3:0] survive_first;
+
+    always_ff @(posedge clk) begin
+      survive_first <= survive;
+    end
+
+    assign survivor = {survive, survive_first};
   end
 
 endmodule

@@ -1,4 +1,6 @@
-module loop_datapath (
+module loop_datapath #(
+  parameter int GROUPS = 2
+) (
   input  logic               clk,
   input  logic [293:0]       frame,
   input  logic [431:0]       job_word,
@@ -7,13 +9,22 @@ module loop_datapath (
   input  logic [1:0]         descend_steps,
   input  logic [2:0]         first_octant,
   input  logic [2:0]         second_octant,
+  input  logic [3:0]         descend_lane_level,
+  // only a single lane group holds its bounds
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               carry_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]         carry_lane_level,
   input  logic               carry_frame_node,
   output logic [23:0]        frame_prefix,
-  output logic [1:0][299:0]  node_projection,
+  output logic [299:0]       carry_sum,
+  output logic [299:0]       carry_carry,
+  output logic [619:0]       carry_step,
+  output logic [29:0]        carry_wrap,
+  output logic [GROUPS-1:0][299:0] node_projection,
   output logic [619:0]       lane_step,
-  output logic [269:0]       radius,
-  output logic [215:0]       scaled_norm
+  output logic [161:0]       lane_entry,
+  output logic [299:0]       bound
 );
 
   // rotation entry 3i+j of R[i][j] for component m of axis k, 9 for the unit, -1 for none
@@ -71,32 +82,24 @@ module loop_datapath (
   logic               use_first;
   logic               use_second;
   logic signed [17:0] lane_rotation [9];
+  logic [19:0]        step_entry [9];
+  logic [619:0]       step_value;
   logic [19:0]        node_sum [15];
   logic [19:0]        node_carry [15];
-  logic [19:0]        norm_sum [12];
-  logic [19:0]        norm_carry [12];
+  logic [19:0]        norm [12];
+  logic [4:0]         margin;
+  logic [299:0]       base_bound;
   logic [19:0]        descend_sum [15];
   logic [19:0]        descend_carry [15];
-  logic [19:0]        descend_norm_sum [12];
-  logic [19:0]        descend_norm_carry [12];
-  logic signed [17:0] descend_lane_rotation [9];
-  logic [269:0]       descend_radius;
+  logic [19:0]        descend_norm [12];
+  logic [619:0]       descend_step;
+  logic [299:0]       descend_base_bound;
 
   assign first_level = {1'b0, descend_level} + 4'd1;
   assign unit_first = 20'h10000 >> first_level;
   assign unit_second = unit_first >> 1;
   assign use_first = descend_steps != 2'd0;
   assign use_second = descend_steps == 2'd2;
-
-  for (genvar e = 0; e < 9; e++) begin : g_lane_rotation
-    always_comb begin
-      case (descend_steps)
-        2'd0:    lane_rotation[e] = read_shifted[e];
-        2'd1:    lane_rotation[e] = read_shifted[e] >>> 1;
-        default: lane_rotation[e] = read_shifted[e] >>> 2;
-      endcase
-    end
-  end
 
   for (genvar k = 0; k < 15; k++) begin : g_axis
     logic [19:0] row [8];
@@ -200,6 +203,8 @@ module loop_datapath (
       logic [19:0] correction;
       logic [19:0] magnitude_sum;
       logic [19:0] magnitude_carry;
+      logic [19:0] norm_sum;
+      logic [19:0] norm_carry;
 
       for (genvar m = 0; m < 3; m++) begin : g_magnitude
         localparam int Entry = component_entry(k, m);
@@ -227,80 +232,122 @@ module loop_datapath (
         .first  (magnitude_sum),
         .second (magnitude_carry),
         .third  (correction),
-        .sum    (norm_sum[k-3]),
-        .carry  (norm_carry[k-3])
+        .sum    (norm_sum),
+        .carry  (norm_carry)
       );
+
+      assign norm[k-3] = norm_sum + norm_carry;
+    end
+
+    // radius plus margin, the shifted norm follows in the carry stage
+    assign base_bound[20*k +: 20] = {2'd0, read_radius[18*k +: 18]} + {15'd0, margin};
+  end
+
+  assign margin = {descend_lane_level, 1'b0} + {1'b0, descend_lane_level} + 5'd3;
+
+  // lane steps, each a signed sum of shifted rotation entries
+  for (genvar e = 0; e < 9; e++) begin : g_lane_rotation
+    always_comb begin
+      case (descend_steps)
+        2'd0:    lane_rotation[e] = read_shifted[e];
+        2'd1:    lane_rotation[e] = read_shifted[e] >>> 1;
+        default: lane_rotation[e] = read_shifted[e] >>> 2;
+      endcase
+    end
+
+    assign step_entry[e] = {{2{lane_rotation[e][17]}}, lane_rotation[e]};
+  end
+
+  // box axis j: R[0][j] plus or minus R[1][j] plus or minus R[2][j], at index 4j+p
+  for (genvar j = 0; j < 3; j++) begin : g_box_step
+    assign step_value[20*(4*j+0) +: 20] = step_entry[j] + step_entry[3+j] + step_entry[6+j];
+    assign step_value[20*(4*j+1) +: 20] = step_entry[j] - step_entry[3+j] + step_entry[6+j];
+    assign step_value[20*(4*j+2) +: 20] = step_entry[j] + step_entry[3+j] - step_entry[6+j];
+    assign step_value[20*(4*j+3) +: 20] = step_entry[j] - step_entry[3+j] - step_entry[6+j];
+  end
+
+  // cross axis (i, j): R[i+1][j] minus or plus R[i+2][j], at index 12+2(3i+j)+q
+  for (genvar i = 0; i < 3; i++) begin : g_cross_row
+    for (genvar j = 0; j < 3; j++) begin : g_cross_step
+      assign step_value[20*(12+2*(3*i+j)) +: 20] = step_entry[3*((i+1)%3)+j] - step_entry[3*((i+2)%3)+j];
+      assign step_value[20*(13+2*(3*i+j)) +: 20] = step_entry[3*((i+1)%3)+j] + step_entry[3*((i+2)%3)+j];
     end
   end
+
+  assign step_value[20*30 +: 20] = 20'h10000 >> descend_lane_level;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 15; k++) begin
       descend_sum[k] <= node_sum[k];
       descend_carry[k] <= node_carry[k];
     end
-    for (int n = 0; n < 12; n++) begin
-      descend_norm_sum[n] <= norm_sum[n];
-      descend_norm_carry[n] <= norm_carry[n];
-    end
-    for (int e = 0; e < 9; e++)
-      descend_lane_rotation[e] <= lane_rotation[e];
-    descend_radius <= read_radius;
+    for (int n = 0; n < 12; n++)
+      descend_norm[n] <= norm[n];
+    descend_step <= step_value;
+    descend_base_bound <= base_bound;
   end
 
   // carry stage
 
   logic [299:0] node;
-  logic [619:0] step_value;
-  logic [19:0]  lane_entry [9];
-  logic [215:0] norm_scaled;
+  logic [299:0] bound_value;
 
   // a node that gets a frame tests its children from the 18 bits the frame keeps
   for (genvar k = 0; k < 15; k++) begin : g_node
     logic [19:0] full;
     assign full = descend_sum[k] + descend_carry[k];
     assign node[20*k +: 20] = carry_frame_node ? {{2{full[17]}}, full[17:0]} : full;
-  end
+    assign carry_sum[20*k +: 20] = descend_sum[k];
+    assign carry_carry[20*k +: 20] = descend_carry[k];
 
-  for (genvar e = 0; e < 9; e++) begin : g_lane_entry
-    assign lane_entry[e] = {{2{descend_lane_rotation[e][17]}}, descend_lane_rotation[e]};
+    // what the frame wrap adds to bits 19:18 of a sum formed from the carry-save form
+    assign carry_wrap[2*k +: 2] = carry_frame_node ? {2{full[17]}} - full[19:18] : 2'd0;
   end
-
-  // box axis j: R[0][j] plus or minus R[1][j] plus or minus R[2][j], at index 4j+p
-  for (genvar j = 0; j < 3; j++) begin : g_box_step
-    assign step_value[20*(4*j+0) +: 20] = lane_entry[j] + lane_entry[3+j] + lane_entry[6+j];
-    assign step_value[20*(4*j+1) +: 20] = lane_entry[j] - lane_entry[3+j] + lane_entry[6+j];
-    assign step_value[20*(4*j+2) +: 20] = lane_entry[j] + lane_entry[3+j] - lane_entry[6+j];
-    assign step_value[20*(4*j+3) +: 20] = lane_entry[j] - lane_entry[3+j] - lane_entry[6+j];
-  end
-
-  // cross axis (i, j): R[i+1][j] minus or plus R[i+2][j], at index 12+2(3i+j)+q
-  for (genvar i = 0; i < 3; i++) begin : g_cross_row
-    for (genvar j = 0; j < 3; j++) begin : g_cross_step
-      assign step_value[20*(12+2*(3*i+j)) +: 20] = lane_entry[3*((i+1)%3)+j] - lane_entry[3*((i+2)%3)+j];
-      assign step_value[20*(13+2*(3*i+j)) +: 20] = lane_entry[3*((i+1)%3)+j] + lane_entry[3*((i+2)%3)+j];
-    end
-  end
-
-  assign step_value[20*30 +: 20] = 20'h10000 >> carry_lane_level;
 
   // norms stay below 2^19 and the lane level is at least 1, so 18 bits hold the shifted norm
-  for (genvar n = 0; n < 12; n++) begin : g_norm_scale
-    logic [19:0] norm;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [19:0] shifted;
-    /* verilator lint_on UNUSEDSIGNAL */
+  for (genvar k = 0; k < 15; k++) begin : g_bound
+    logic [19:0] norm_term;
 
-    assign norm = descend_norm_sum[n] + descend_norm_carry[n];
-    assign shifted = norm >> carry_lane_level;
-    assign norm_scaled[18*n +: 18] = shifted[17:0];
+    if (k < 3) begin : g_world
+      assign norm_term = descend_step[20*30 +: 20];
+    end else begin : g_rotated
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [19:0] shifted;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign shifted = descend_norm[k-3] >> carry_lane_level;
+      assign norm_term = {2'd0, shifted[17:0]};
+    end
+
+    assign bound_value[20*k +: 20] = descend_base_bound[20*k +: 20] + norm_term;
   end
 
+  assign carry_step = descend_step;
+
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++)
+    for (int g = 0; g < GROUPS; g++)
       node_projection[g] <= node;
-    lane_step <= step_value;
-    radius <= descend_radius;
-    scaled_norm <= norm_scaled;
+    lane_step <= descend_step;
+  end
+
+  // with one lane group the bounds serve both halves of an expansion, so they hold over the bubble behind it
+  // the second half also takes the shifted rotation entries
+  if (GROUPS == 1) begin : g_hold_bound
+    logic [161:0] descend_entry;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < 9; e++)
+        descend_entry[18*e +: 18] <= lane_rotation[e];
+      lane_entry <= descend_entry;
+      if (carry_valid)
+        bound <= bound_value;
+    end
+  end else begin : g_bound_register
+    assign lane_entry = '0;
+
+    always_ff @(posedge clk) begin
+      bound <= bound_value;
+    end
   end
 
 endmodule

@@ -44,16 +44,87 @@ module scheduler (
   localparam logic [2:0] PhaseLeafParent = 3'd6;
   localparam logic [2:0] PhaseEnd = 3'd7;
 
+  // the issue fields that a slot offers, registered one cycle ahead of its grant
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] steps;
+    logic [2:0] first;
+    logic [2:0] second;
+    logic [3:0] lane_level;
+    logic       record;
+  } ticket_t;
+
+  function automatic logic [2:0] lowest_index(logic [7:0] mask);
+    logic [2:0] index;
+    index = '0;
+    for (int o = 7; o >= 0; o--) begin
+      if (mask[o])
+        index = 3'(o);
+    end
+    return index;
+  endfunction
+
+  // leaf parents go by the lowest row of the table, then the lowest octant in it
+  function automatic logic [5:0] leaf_pick(logic [63:0] bits);
+    logic [7:0] rows;
+    logic [2:0] row;
+    logic [7:0] row_bits;
+    for (int y = 0; y < 8; y++)
+      rows[y] = bits[8*y +: 8] != 8'd0;
+    row = lowest_index(rows);
+    row_bits = '0;
+    for (int y = 0; y < 8; y++) begin
+      if (row == 3'(y))
+        row_bits = bits[8*y +: 8];
+    end
+    return {row, lowest_index(row_bits)};
+  endfunction
+
+  function automatic ticket_t make_ticket(logic [2:0] phase, logic [3:0] depth, logic [2:0] level,
+                                          logic [7:0] current, logic [5:0] pick);
+    ticket_t ticket;
+    ticket.kind = KindRoot;
+    ticket.steps = 2'd1;
+    ticket.first = lowest_index(current);
+    ticket.second = '0;
+    ticket.lane_level = {1'b0, level} + 4'd2;
+    ticket.record = 1'b0;
+    case (phase)
+      PhaseRoot: begin
+        ticket.steps = 2'd0;
+        ticket.first = '0;
+        ticket.lane_level = 4'd1;
+        ticket.record = depth == 4'd1;
+      end
+      PhaseDescend: begin
+        ticket.kind = KindFrame;
+      end
+      PhaseFanout: begin
+        ticket.kind = KindFanout;
+      end
+      PhaseLeafParent: begin
+        ticket.kind = KindLeafParent;
+        ticket.lane_level = depth;
+        ticket.record = 1'b1;
+        // depth 2 descends one level from the root frame, deeper jobs two from the frame at D-3
+        if (depth == 4'd2) begin
+          ticket.first = pick[2:0];
+        end else begin
+          ticket.steps = 2'd2;
+          ticket.first = pick[5:3];
+          ticket.second = pick[2:0];
+        end
+      end
+      default: ;
+    endcase
+    return ticket;
+  endfunction
+
   logic [Slots-1:0] eligible;
   logic [Slots-1:0] grant;
   logic [Slots-1:0] done_hit;
-  logic [1:0]       slot_kind [Slots];
   logic [2:0]       slot_level [Slots];
-  logic [1:0]       slot_steps [Slots];
-  logic [2:0]       slot_first [Slots];
-  logic [2:0]       slot_second [Slots];
-  logic [3:0]       slot_lane_level [Slots];
-  logic             slot_record [Slots];
+  ticket_t          slot_ticket [Slots];
 
   for (genvar s = 0; s < Slots; s++) begin : g_slot
     logic [2:0]  phase;
@@ -66,18 +137,12 @@ module scheduler (
     logic [2:0]  in_flight;
     logic [2:0]  records_in_flight;
     logic        room;
+    ticket_t     ticket;
 
     logic        start_hit;
     logic        grant_hit;
     logic        finish_hit;
     logic [7:0]  current_lowest;
-    logic [2:0]  current_index;
-    logic [7:0]  leaf_rows;
-    logic [7:0]  row_lowest;
-    logic [2:0]  row_index;
-    logic [7:0]  row_bits;
-    logic [7:0]  column_lowest;
-    logic [2:0]  column_index;
     logic [63:0] leaf_lowest;
     logic        leaf_last;
     logic        pop_found;
@@ -88,44 +153,18 @@ module scheduler (
     assign grant_hit = grant[s];
     assign finish_hit = finish_valid && (finish_slot == 4'(s));
 
-    // next child, lowest octant first
-    assign current_lowest = current & (~current + 8'd1);
+    // the registered ticket names the child and the leaf parent that an issue takes
+    assign current_lowest = 8'd1 << ticket.first;
 
-    // leaf parents are picked as the lowest row of the table, then the lowest octant in it
-    for (genvar y = 0; y < 8; y++) begin : g_row
-      assign leaf_rows[y] = leaf_bits[8*y +: 8] != 8'd0;
-      for (genvar w = 0; w < 8; w++) begin : g_column
-        assign leaf_lowest[8*y+w] = row_lowest[y] && column_lowest[w];
+    for (genvar b = 0; b < 64; b++) begin : g_leaf
+      if (b < 8) begin : g_row_zero
+        assign leaf_lowest[b] = (depth == 4'd2) ? ticket.first == 3'(b) : ticket.first == 3'd0 && ticket.second == 3'(b);
+      end else begin : g_row_other
+        assign leaf_lowest[b] = depth != 4'd2 && ticket.first == 3'(b / 8) && ticket.second == 3'(b % 8);
       end
     end
 
-    assign row_lowest = leaf_rows & (~leaf_rows + 8'd1);
-    assign column_lowest = row_bits & (~row_bits + 8'd1);
-    assign leaf_last = (leaf_rows & ~row_lowest) == 8'd0 && (row_bits & ~column_lowest) == 8'd0;
-
-    always_comb begin
-      current_index = '0;
-      for (int o = 0; o < 8; o++) begin
-        if (current_lowest[o])
-          current_index = current_index | 3'(o);
-      end
-    end
-
-    always_comb begin
-      row_index = '0;
-      row_bits = '0;
-      column_index = '0;
-      for (int y = 0; y < 8; y++) begin
-        if (row_lowest[y]) begin
-          row_index = row_index | 3'(y);
-          row_bits = row_bits | leaf_bits[8*y +: 8];
-        end
-      end
-      for (int w = 0; w < 8; w++) begin
-        if (column_lowest[w])
-          column_index = column_index | 3'(w);
-      end
-    end
+    assign leaf_last = (leaf_bits & ~leaf_lowest) == 64'd0;
 
     // deepest frame below the current one that still has children to visit
     always_comb begin
@@ -143,163 +182,148 @@ module scheduler (
 
     // issue request
     always_comb begin
-      eligible[s] = 1'b0;
-      slot_kind[s] = KindRoot;
-      slot_level[s] = level;
-      slot_steps[s] = 2'd1;
-      slot_first[s] = current_index;
-      slot_second[s] = '0;
-      slot_lane_level[s] = {1'b0, level} + 4'd2;
-      slot_record[s] = 1'b0;
       case (phase)
-        PhaseRoot: begin
-          eligible[s] = (depth != 4'd1) || room;
-          slot_level[s] = '0;
-          slot_steps[s] = 2'd0;
-          slot_first[s] = '0;
-          slot_lane_level[s] = 4'd1;
-          slot_record[s] = depth == 4'd1;
-        end
-        PhaseDescend: begin
-          eligible[s] = !hold_frames;
-          slot_kind[s] = KindFrame;
-        end
-        PhaseFanout: begin
-          eligible[s] = 1'b1;
-          slot_kind[s] = KindFanout;
-        end
-        PhaseLeafParent: begin
-          eligible[s] = room;
-          slot_kind[s] = KindLeafParent;
-          slot_lane_level[s] = depth;
-          slot_record[s] = 1'b1;
-          // depth 2 descends one level from the root frame, deeper jobs two from the frame at D-3
-          if (depth == 4'd2) begin
-            slot_first[s] = column_index;
-          end else begin
-            slot_steps[s] = 2'd2;
-            slot_first[s] = row_index;
-            slot_second[s] = column_index;
-          end
-        end
-        default: ;
+        PhaseRoot:       eligible[s] = (depth != 4'd1) || room;
+        PhaseDescend:    eligible[s] = !hold_frames;
+        PhaseFanout:     eligible[s] = 1'b1;
+        PhaseLeafParent: eligible[s] = room;
+        default:         eligible[s] = 1'b0;
       endcase
     end
 
-    // slot state
-    logic [2:0]  next_phase;
-    logic [2:0]  next_level;
-    logic [7:0]  next_current;
-    logic [63:0] next_leaf_bits;
+    assign slot_level[s] = level;
+    assign slot_ticket[s] = ticket;
+
+    // slot state after a write-back alone
+    logic [2:0]  finish_phase;
+    logic [2:0]  finish_level;
+    logic [7:0]  finish_current;
+    logic [63:0] finish_leaf_bits;
     logic        save_enable;
-    logic [3:0]  next_fanout_pending;
-    logic [2:0]  next_in_flight;
-    logic [2:0]  next_records_in_flight;
 
     always_comb begin
-      next_phase = phase;
-      next_level = level;
-      next_current = current;
-      next_leaf_bits = leaf_bits;
+      finish_phase = phase;
+      finish_level = level;
+      finish_current = current;
+      finish_leaf_bits = leaf_bits;
       save_enable = 1'b0;
-
-      if (grant_hit) begin
-        case (phase)
-          PhaseRoot: begin
-            next_phase = PhaseWait;
-          end
-          PhaseDescend: begin
-            next_current = current & ~current_lowest;
-            next_phase = PhaseWait;
-          end
-          PhaseFanout: begin
-            next_current = current & ~current_lowest;
-            if (next_current == 8'd0)
-              next_phase = PhaseCollect;
-          end
-          PhaseLeafParent: begin
-            next_leaf_bits = leaf_bits & ~leaf_lowest;
-            if (leaf_last) begin
-              if (pop_found) begin
-                next_level = pop_level;
-                next_current = pop_mask;
-                next_phase = PhaseDescend;
-              end else begin
-                next_phase = PhaseEnd;
-              end
-            end
-          end
-          default: ;
-        endcase
-      end
 
       if (finish_hit) begin
         case (finish_kind)
           KindRoot: begin
             if (depth == 4'd1) begin
-              next_phase = PhaseEnd;
+              finish_phase = PhaseEnd;
             end else if (finish_mask == 8'd0) begin
-              next_phase = PhaseEnd;
+              finish_phase = PhaseEnd;
             end else if (depth == 4'd2) begin
-              next_leaf_bits = {56'd0, finish_mask};
-              next_phase = PhaseLeafParent;
+              finish_leaf_bits = {56'd0, finish_mask};
+              finish_phase = PhaseLeafParent;
             end else begin
-              next_level = '0;
-              next_current = finish_mask;
-              next_phase = (depth == 4'd3) ? PhaseFanout : PhaseDescend;
+              finish_level = '0;
+              finish_current = finish_mask;
+              finish_phase = (depth == 4'd3) ? PhaseFanout : PhaseDescend;
             end
           end
           KindFrame: begin
             if (finish_mask != 8'd0) begin
               save_enable = 1'b1;
-              next_level = level + 3'd1;
-              next_current = finish_mask;
-              next_phase = ({1'b0, level} + 4'd4 == depth) ? PhaseFanout : PhaseDescend;
+              finish_level = level + 3'd1;
+              finish_current = finish_mask;
+              finish_phase = ({1'b0, level} + 4'd4 == depth) ? PhaseFanout : PhaseDescend;
             end else if (current != 8'd0) begin
-              next_phase = PhaseDescend;
+              finish_phase = PhaseDescend;
             end else if (pop_found) begin
-              next_level = pop_level;
-              next_current = pop_mask;
-              next_phase = PhaseDescend;
+              finish_level = pop_level;
+              finish_current = pop_mask;
+              finish_phase = PhaseDescend;
             end else begin
-              next_phase = PhaseEnd;
+              finish_phase = PhaseEnd;
             end
           end
           KindFanout: begin
             // constant selects; verilator misreads a variable one in the yosys netlist
             for (int o = 0; o < 8; o++) begin
               if (finish_octant == 3'(o))
-                next_leaf_bits[8*o +: 8] = finish_mask;
+                finish_leaf_bits[8*o +: 8] = finish_mask;
             end
             if (phase == PhaseCollect && fanout_pending == 4'd1) begin
               if (leaf_bits != 64'd0 || finish_mask != 8'd0) begin
-                next_phase = PhaseLeafParent;
+                finish_phase = PhaseLeafParent;
               end else if (pop_found) begin
-                next_level = pop_level;
-                next_current = pop_mask;
-                next_phase = PhaseDescend;
+                finish_level = pop_level;
+                finish_current = pop_mask;
+                finish_phase = PhaseDescend;
               end else begin
-                next_phase = PhaseEnd;
+                finish_phase = PhaseEnd;
               end
             end
           end
           default: ;
         endcase
       end
-
-      next_fanout_pending = fanout_pending
-                          + {3'd0, grant_hit && phase == PhaseFanout}
-                          - {3'd0, finish_hit && finish_kind == KindFanout};
-      next_in_flight = in_flight + {2'd0, grant_hit} - {2'd0, finish_hit};
-      next_records_in_flight = records_in_flight
-                             + {2'd0, grant_hit && slot_record[s]}
-                             - {2'd0, finish_hit && finish_record};
-
-      // the walk ends at the write-back of its last expansion
-      done_hit[s] = finish_hit && next_phase == PhaseEnd && next_in_flight == 3'd0;
-      if (done_hit[s])
-        next_phase = PhaseIdle;
     end
+
+    // slot state after a grant, with the write-back that may meet it
+    // an issuing slot is never waiting for a frame, so a write-back can only fill a fan-out row or count a record
+    logic [2:0]  taken_phase;
+    logic [2:0]  taken_level;
+    logic [7:0]  taken_current;
+    logic [63:0] taken_leaf_bits;
+
+    always_comb begin
+      taken_phase = phase;
+      taken_level = level;
+      taken_current = current;
+      taken_leaf_bits = finish_leaf_bits;
+      case (phase)
+        PhaseRoot: begin
+          taken_phase = PhaseWait;
+        end
+        PhaseDescend: begin
+          taken_current = current & ~current_lowest;
+          taken_phase = PhaseWait;
+        end
+        PhaseFanout: begin
+          taken_current = current & ~current_lowest;
+          if (taken_current == 8'd0)
+            taken_phase = PhaseCollect;
+        end
+        PhaseLeafParent: begin
+          taken_leaf_bits = leaf_bits & ~leaf_lowest;
+          if (leaf_last) begin
+            if (pop_found) begin
+              taken_level = pop_level;
+              taken_current = pop_mask;
+              taken_phase = PhaseDescend;
+            end else begin
+              taken_phase = PhaseEnd;
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    logic [3:0] finish_fanout_pending;
+    logic [2:0] finish_in_flight;
+    logic [2:0] finish_records_in_flight;
+    logic [5:0] pick;
+    ticket_t    finish_ticket;
+    ticket_t    taken_ticket;
+
+    assign finish_fanout_pending = fanout_pending - {3'd0, finish_hit && finish_kind == KindFanout};
+    assign finish_in_flight = in_flight - {2'd0, finish_hit};
+    assign finish_records_in_flight = records_in_flight - {2'd0, finish_hit && finish_record};
+
+    // one leaf pick serves both: a slot picking leaf parents sees no table-changing write-back
+    // a leaf-parent write-back changes no issue field, so the ticket holds
+    assign pick = leaf_pick(phase == PhaseLeafParent ? taken_leaf_bits : finish_leaf_bits);
+    assign finish_ticket = (finish_hit && finish_kind != KindLeafParent)
+                         ? make_ticket(finish_phase, depth, finish_level, finish_current, pick) : ticket;
+    assign taken_ticket = make_ticket(taken_phase, depth, taken_level, taken_current, pick);
+
+    // the walk ends at the write-back of its last expansion
+    assign done_hit[s] = finish_hit && finish_phase == PhaseEnd && finish_in_flight == 3'd0;
 
     // leaf-queue credit for the next cycle, counting a leaf parent issued in this one
     logic [6:0] records_held;
@@ -323,12 +347,18 @@ module scheduler (
         in_flight <= '0;
         records_in_flight <= '0;
         room <= room_now;
+      end else if (grant_hit) begin
+        phase <= taken_phase;
+        fanout_pending <= finish_fanout_pending + {3'd0, phase == PhaseFanout};
+        in_flight <= finish_in_flight + 3'd1;
+        records_in_flight <= finish_records_in_flight + {2'd0, ticket.record};
+        room <= ticket.record ? room_after_issue : room_now;
       end else begin
-        phase <= next_phase;
-        fanout_pending <= next_fanout_pending;
-        in_flight <= next_in_flight;
-        records_in_flight <= next_records_in_flight;
-        room <= (grant_hit && slot_record[s]) ? room_after_issue : room_now;
+        phase <= done_hit[s] ? PhaseIdle : finish_phase;
+        fanout_pending <= finish_fanout_pending;
+        in_flight <= finish_in_flight;
+        records_in_flight <= finish_records_in_flight;
+        room <= room_now;
       end
     end
 
@@ -336,14 +366,27 @@ module scheduler (
       if (start_hit) begin
         depth <= start_depth;
         level <= '0;
+        current <= '0;
         leaf_bits <= '0;
+        ticket <= make_ticket(PhaseRoot, start_depth, 3'd0, 8'd0, 6'd0);
+      end else if (grant_hit) begin
+        level <= taken_level;
+        current <= taken_current;
+        leaf_bits <= taken_leaf_bits;
+        ticket <= taken_ticket;
       end else begin
-        level <= next_level;
-        leaf_bits <= next_leaf_bits;
+        level <= finish_level;
+        current <= finish_current;
+        leaf_bits <= finish_leaf_bits;
+        ticket <= finish_ticket;
       end
-      current <= next_current;
       if (save_enable)
         saved[level] <= current;
+    end
+
+    // a finishing walk has nothing left to issue
+    always_ff @(posedge clk) begin
+      assert (!(done_hit[s] && grant_hit));
     end
   end
 
@@ -359,7 +402,8 @@ module scheduler (
   assign preferred = eligible & upper;
   assign candidates = (preferred != '0) ? preferred : eligible;
   assign grant = issue_enable ? candidates & (~candidates + 12'd1) : '0;
-  assign issue_valid = grant != '0;
+  // the enables of the macros need not wait for the priority pick
+  assign issue_valid = issue_enable && eligible != '0;
 
   always_comb begin
     issue_slot = '0;
@@ -373,13 +417,13 @@ module scheduler (
     for (int s = 0; s < Slots; s++) begin
       if (grant[s]) begin
         issue_slot = issue_slot | 4'(s);
-        issue_kind = issue_kind | slot_kind[s];
+        issue_kind = issue_kind | slot_ticket[s].kind;
         issue_level = issue_level | slot_level[s];
-        issue_steps = issue_steps | slot_steps[s];
-        issue_first_octant = issue_first_octant | slot_first[s];
-        issue_second_octant = issue_second_octant | slot_second[s];
-        issue_lane_level = issue_lane_level | slot_lane_level[s];
-        issue_record = issue_record | slot_record[s];
+        issue_steps = issue_steps | slot_ticket[s].steps;
+        issue_first_octant = issue_first_octant | slot_ticket[s].first;
+        issue_second_octant = issue_second_octant | slot_ticket[s].second;
+        issue_lane_level = issue_lane_level | slot_ticket[s].lane_level;
+        issue_record = issue_record | slot_ticket[s].record;
       end
     end
   end

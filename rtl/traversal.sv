@@ -24,9 +24,9 @@ module traversal #(
   output logic              expansion_issued
 );
 
-  // only the eight-lane loop is built, and any other count fails elaboration on a missing module
-  if (LANES != 8) begin : g_lanes_unsupported
-    traversal_lanes_must_be_8 u_unsupported ();
+  // four or eight lanes, and any other count fails elaboration on a missing module
+  if (LANES != 4 && LANES != 8) begin : g_lanes_unsupported
+    traversal_lanes_must_be_4_or_8 u_unsupported ();
   end
 
   localparam logic [1:0] KindFrame = 2'd1;
@@ -69,10 +69,14 @@ module traversal #(
   logic [293:0] stack_read_frame;
   logic [293:0] stack_write_frame;
   logic [431:0] job_word;
-  logic [1:0][299:0] node_projection;
+  logic [299:0] carry_sum;
+  logic [299:0] carry_carry;
+  logic [619:0] carry_step;
+  logic [29:0]  carry_wrap;
+  logic [LANES/4-1:0][299:0] node_projection;
   logic [619:0] lane_step;
-  logic [269:0] radius;
-  logic [215:0] scaled_norm;
+  logic [161:0] lane_entry;
+  logic [299:0] bound;
   logic [7:0]   survivor;
   logic [7:0]   finish_mask;
 
@@ -83,7 +87,13 @@ module traversal #(
   assign push_address = {stage_slot[Add], stage_level[Add] + 3'd1};
   assign start_ready = !reset && !push_valid;
   assign bubble = start_valid && start_ready;
-  assign issue_enable = !reset && !bubble;
+
+  // four lanes take two cycles for an expansion, so an issue never follows another
+  if (LANES == 4) begin : g_issue_alternate
+    assign issue_enable = !reset && !bubble && !stage_valid[Read];
+  end else begin : g_issue_every
+    assign issue_enable = !reset && !bubble;
+  end
 
   // a setup kept waiting by a push stops further frame issues, so the stack port frees within five cycles
   always_ff @(posedge clk) begin
@@ -200,7 +210,9 @@ module traversal #(
   );
 
   // loop datapath
-  loop_datapath u_loop (
+  loop_datapath #(
+    .GROUPS (LANES / 4)
+  ) u_loop (
     .clk              (clk),
     .frame            (stack_read_frame),
     .job_word         (job_word),
@@ -209,24 +221,34 @@ module traversal #(
     .descend_steps    (stage_steps[Descend]),
     .first_octant     (stage_first_octant[Descend]),
     .second_octant    (stage_second_octant[Descend]),
+    .descend_lane_level (stage_lane_level[Descend]),
+    .carry_valid      (stage_valid[Carry]),
     .carry_lane_level (stage_lane_level[Carry]),
     .carry_frame_node (stage_kind[Carry] == KindFrame),
     .frame_prefix     (frame_prefix),
+    .carry_sum        (carry_sum),
+    .carry_carry      (carry_carry),
+    .carry_step       (carry_step),
+    .carry_wrap       (carry_wrap),
     .node_projection  (node_projection),
     .lane_step        (lane_step),
-    .radius           (radius),
-    .scaled_norm      (scaled_norm)
+    .lane_entry       (lane_entry),
+    .bound            (bound)
   );
 
   lane_array #(
     .LANES (LANES)
   ) u_lanes (
     .clk             (clk),
-    .lane_level      (stage_lane_level[Add]),
+    .carry_valid     (stage_valid[Carry]),
+    .carry_sum       (carry_sum),
+    .carry_carry     (carry_carry),
+    .carry_step      (carry_step),
+    .carry_wrap      (carry_wrap),
     .node_projection (node_projection),
     .lane_step       (lane_step),
-    .radius          (radius),
-    .scaled_norm     (scaled_norm),
+    .lane_entry      (lane_entry),
+    .bound           (bound),
     .survivor        (survivor)
   );
 
