@@ -78,3 +78,18 @@ The plan was reviewed before design work against the statement of work, by worki
      - medium
      - Every output response carries a ``first`` flag on its first beat, including a lone end-of-job beat, and a checker discards an unfinished response when it sees the flag.
      - bench runs ``core_reset`` and ``both_resets``, whose checker applies that rule and is not reset with the core
+   * - 14
+     - The legal range asked only that each rotation entry be at most 1.0 in magnitude. A matrix with every entry at 1.0 meets that, is no rotation, wraps the 18-bit root projection, and the block then drops a leaf that the exact test keeps (at depth 1).
+     - medium
+     - The legal range now requires a rotation rounded to Q1.16. Outside it the output is still specified bit for bit, without the guarantee.
+     - the reference model's unit tests, which show the wrap on that matrix
+   * - 15
+     - Trial synthesis gave 81,400 cells with eight lanes against a plan of 48,000. A 4-lane build that keeps the 7-cycle loop came out larger in the traversal unit (72,450 cells against 67,724), since each lane then needs a carry-save stage, operand multiplexers and a wider adder per axis.
+     - medium
+     - The block keeps eight lanes, and the planned size is corrected to the measured one. Nothing is padded or cut.
+     - trial 1 in the run records; both lane counts pass every bench run
+   * - 16
+     - At global placement the worst paths (-305 ps at SS) start at the slot ring's oldest-slot register, which is decoded across twelve slot states, the oldest-first pick and the macro address multiplexers in one cycle.
+     - high
+     - Open. The age order of the slots is to be registered a cycle ahead of the pick, since it changes only when a response ends.
+     - trial 1 in the run records

@@ -174,7 +174,7 @@ A job is one robot link's OBB over a trajectory segment, already transformed int
 
 Beat 0 has ``start`` = 1 and ``index`` = 0. Beats 1 and 2 have ``start`` = 0, ``index`` = 1 and 2, and ``kind`` = 0.
 
-The legal range of a job is: ``center - origin`` in [0, 131071] on each axis, every half-extent in [0, 32768], every ``|R[i][j]|`` at most 65536. Inside it the block returns every leaf that the exact separating-axis test keeps (*Lousada-VOX design plan*, section *Arithmetic*). Outside it the output is still exactly what the specified fixed-point arithmetic gives, with stored values wrapped to their widths, and that guarantee does not hold.
+The legal range of a job is: ``center - origin`` in [0, 131071] on each axis, every half-extent in [0, 32768], and ``R`` a rotation matrix rounded to Q1.16 (every entry within 2 LSB of a proper rotation, so every ``|R[i][j]|`` is at most 65536). A matrix whose entries are all within range but which is far from a rotation can make the 18-bit root projection wrap. Inside it the block returns every leaf that the exact separating-axis test keeps (*Lousada-VOX design plan*, section *Arithmetic*). Outside it the output is still exactly what the specified fixed-point arithmetic gives, with stored values wrapped to their widths, and that guarantee does not hold.
 
 Configuration write
 -------------------

@@ -144,17 +144,17 @@ Traversal loop
    * - RD
      - frame and job word from the macros, rotation entries shifted by level
    * - DS
-     - sign select and carry-save sum of the frame projections and the descend steps, first half of the level bounds
+     - sign select and carry-save sum of the frame projections and the descend steps, the axis norms, the lane step sums, box radius plus margin
    * - BC
-     - carry-propagate add, rest of the bounds, registered copies for each group of lanes
+     - carry-propagate add of the node projections, norm shift and the whole bound
    * - LA
-     - each lane subtracts its octant's step on 15 axes
+     - two registered copies of the bound, one for each group of four lanes, and each lane subtracts its octant's step on 15 axes
    * - LC
      - each lane compares with the bounds and reduces 15 results to one bit
    * - WB
      - survivor mask, frame push, leaf-parent mask or leaf record, slot state update
 
-A slot's next issue can follow its WB in the next cycle, so a popped frame yields that job's next frame in 7 cycles. Frames exist for levels 0 to ``D`` - 3 at stack address {slot, level}. A frame holds the node's projections, its key, its level and the mask of its surviving children. The children of a frame at level ``D`` - 3 (level ``D`` - 2) are issued back to back and their masks kept in a small table per slot. Their surviving children, the leaf parents, are then issued back to back in Z-order, each formed in DS from the frame with two steps. With ``D`` = 1 or 2 the root frame alone serves. A leaf-parent issue waits only for room in its slot's leaf-queue partition.
+A slot's next issue can follow its WB in the next cycle, so a popped frame yields that job's next frame in 7 cycles. Frames exist for levels 0 to ``D`` - 3 at stack address {slot, level}. A frame holds the node's 15 projections and its key. It is written in LA for every expansion that may push, before its mask is known, so that the projections need not be carried to WB. The level is given by the address, and the masks of surviving and remaining children are kept in the scheduler's flops. Each slot also registers its next issue a cycle ahead, so that the oldest-first pick in IS only selects among prepared issues. The children of a frame at level ``D`` - 3 (level ``D`` - 2) are issued back to back and their masks kept in a small table per slot. Their surviving children, the leaf parents, are then issued back to back in Z-order, each formed in DS from the frame with two steps. With ``D`` = 1 or 2 the root frame alone serves. A leaf-parent issue waits only for room in its slot's leaf-queue partition.
 
 Leaf queue and egress
 ---------------------
@@ -164,7 +164,7 @@ Records of a slot go into its partition of 40 records. The oldest slot's records
 Throughput
 ----------
 
-The peak rate is one expansion per cycle. The node rate of a run is expansions divided by (cycles times ``LANES``/8), from the first accepted beat to the last output beat. On the sustained workload (64 jobs at depth 8, half-extents uniform from 1 to 8 leaf sizes per axis, uniform random rotations, centers in the inner three quarters of the workspace, source always valid, sink always ready) it must be at least 60%.
+The peak rate is ``LANES``/8 expansions per cycle. The node rate of a run is expansions divided by (cycles times ``LANES``/8), from the first accepted beat to the last output beat. On the sustained workload (64 jobs at depth 8, half-extents uniform from 1 to 8 leaf sizes per axis, uniform random rotations, centers in the inner three quarters of the workspace, source always valid, sink always ready) it must be at least 60%.
 
 Clocks and resets
 =================

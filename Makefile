@@ -1,0 +1,99 @@
+# physical flow
+
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+FLOW_THREADS := 8
+FLOW_SLVT_SHARE := 0.32
+export FLOW_BUILD DESIGN_JSON FLOW_THREADS FLOW_SLVT_SHARE
+
+OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
+STAGE := flow/stage.sh
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
+
+# a stage reruns when the content of its inputs changes, the previous stage's stamp among them
+.PHONY: synth scan floorplan pdn global_place stitch detail_place congestion place report_place picture \
+        check-floorplan check-floorplan-selftest flow-clean bench model signoff-function signoff-early ci
+
+synth:
+	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON): the RTL file list is missing"; exit 1; }
+	@$(STAGE) synth $(FLOW_BUILD)/synth_yosys.v "$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/clock_gate.sv constraints/func.sdc" \
+	  yosys -c flow/synth.tcl
+
+scan: synth
+	@$(STAGE) scan $(FLOW_BUILD)/scan.odb "$(FLOW_BUILD)/synth.stamp flow/scan.tcl $(COMMON)" \
+	  $(OPENROAD) flow/scan.tcl
+
+floorplan: scan
+	@$(STAGE) floorplan $(FLOW_BUILD)/floorplan.odb "$(FLOW_BUILD)/scan.stamp flow/floorplan.tcl $(COMMON)" \
+	  $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) pdn $(FLOW_BUILD)/pdn.odb "$(FLOW_BUILD)/floorplan.stamp flow/pdn.tcl $(COMMON)" \
+	  $(OPENROAD) flow/pdn.tcl
+
+global_place: pdn
+	@$(STAGE) global_place $(FLOW_BUILD)/global_place.odb "$(FLOW_BUILD)/pdn.stamp flow/global_place.tcl $(COMMON)" \
+	  $(OPENROAD) flow/global_place.tcl
+
+stitch: global_place
+	@$(STAGE) stitch $(FLOW_BUILD)/stitch.odb "$(FLOW_BUILD)/global_place.stamp flow/stitch.tcl $(COMMON)" \
+	  $(OPENROAD) flow/stitch.tcl
+
+detail_place: stitch
+	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl $(COMMON)" \
+	  $(OPENROAD) flow/detail_place.tcl
+
+congestion: detail_place
+	@$(STAGE) congestion $(FLOW_BUILD)/reports/congestion.png "$(FLOW_BUILD)/detail_place.stamp flow/congestion.tcl flow/draw.py $(COMMON)" \
+	  $(OPENROAD) flow/congestion.tcl
+
+place: congestion
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/detail_place.odb
+
+# gate after global placement: unconstrained endpoints, and the worst endpoint of each unit
+report_place: global_place
+	@$(STAGE) report_place $(FLOW_BUILD)/reports/place_timing.txt "$(FLOW_BUILD)/global_place.stamp flow/report_place.tcl $(COMMON)" \
+	  $(OPENROAD) flow/report_place.tcl
+
+picture: global_place
+	PICTURE_DB=$(FLOW_BUILD)/global_place.odb PICTURE_BOXES=$(FLOW_BUILD)/reports/place_boxes.txt \
+	  $(OPENROAD) flow/picture_dump.tcl
+	python3 flow/picture.py $(FLOW_BUILD)/reports/place_boxes.txt $(FLOW_BUILD)/reports/placement.png
+
+# own checks
+
+CHECK_DB ?= $(FLOW_BUILD)/global_place.odb
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check/floorplan_check.tcl
+
+# the check must reject a copy of the database with one macro rotated
+check-floorplan-selftest: global_place
+	CHECK_DB=$(FLOW_BUILD)/global_place.odb BAD_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/bad_floorplan.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/floorplan_check.tcl; then \
+	  echo "floorplan check passed a rotated macro"; exit 1; \
+	else \
+	  echo "floorplan check rejected the rotated macro, as it must"; \
+	fi
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/synth_yosys.v $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+
+# simulation, model and sign-off
+
+SIGNOFF_CONFIG := signoff/voxelizer.toml
+
+bench:
+	tb/run.sh
+
+model:
+	python3 -m unittest discover model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+signoff-early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb
+
+# the test command of continuous integration
+ci: model signoff-function report_place check-floorplan check-floorplan-selftest signoff-early

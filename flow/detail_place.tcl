@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/stitch.odb
+set block [ord::get_db_block]
+load_timing
+
+# electrical repair and legal placement; padding is set after repair, which may delete cells that it names
+estimate_parasitics -placement
+repair_design
+apply_padding
+detailed_placement
+optimize_mirroring
+if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
+
+# supplies of every cell, the new buffers included
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+if {$floating} { error "$floating supply pins unconnected" }
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# timing at the slow corner with the functional constraints
+estimate_parasitics -placement
+if {![check_setup -verbose]} { error "check_setup found unconstrained or unclocked points" }
+set timing $reports/detail_place_timing.txt
+report_tns > $timing
+report_wns >> $timing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $timing
+
+# worst endpoint of each unit and stage of the traversal loop
+set loop_stages {
+  u_scheduler IS u_frame_stack RD u_job_table RD u_loop_datapath RD-DS-BC u_lanes LA-LC u_write_back WB
+}
+set worst {}
+set failing {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set inst [regsub {/[^/]+$} $endpoint ""]
+  set unit [expr {[regexp {^([^.]+)\.} $inst -> name] ? $name : "(top)"}]
+  set stage [expr {[dict exists $loop_stages $unit] ? [dict get $loop_stages $unit] : "-"}]
+  set key "$stage $unit"
+  set slack [get_property $path_end slack]
+  if {![dict exists $worst $key]} { dict set worst $key [list $slack $endpoint [get_full_name [get_property $path_end startpoint]]] }
+  if {$slack < 0} { dict incr failing $key }
+}
+set table [open $reports/detail_place_stages.txt w]
+puts $table [format "%-9s %-18s %10s %8s  %s" stage unit slack_ps failing "worst path"]
+foreach key [lsort -command {apply {{a b} {expr {[lindex [dict get $::worst $a] 0] < [lindex [dict get $::worst $b] 0] ? -1 : 1}}}} [dict keys $worst]] {
+  lassign [dict get $worst $key] slack endpoint startpoint
+  set count [expr {[dict exists $failing $key] ? [dict get $failing $key] : 0}]
+  puts $table [format "%-9s %-18s %10.1f %8d  %s -> %s" {*}$key $slack $count $startpoint $endpoint]
+}
+close $table
+
+stage_done detail_place

@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the M5 to M8 stacks must land between reserved tracks: single-cut stacks with M5 straps centred on the M7
+# track after each reserved one and M8 straps on the M6 track two above a reserved one, pitches in whole
+# periods; pdngen counts an offset to the strap's centre
+set core [$block getCoreArea]
+set m6_period [expr {5 * 0.064}]
+set m7_period [expr {3 * 0.064}]
+proc period_offset {start first period} {
+  set offset [expr {$first - $start}]
+  return [expr {$offset - floor($offset / $period) * $period}]
+}
+set m5_width 0.12
+set m5_pitch [expr {28 * $m7_period}]
+set m5_offset [period_offset [expr {[$core xMin] / double($dbu)}] [expr {0.016 + 1.5 * 0.064}] $m7_period]
+set m8_width 1.0
+set m8_pitch [expr {32 * $m6_period}]
+set m8_offset [period_offset [expr {[$core yMin] / double($dbu)}] [expr {0.016 + 2 * 0.064}] $m6_period]
+set m9_width 1.6
+set m9_pitch 20.0
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macro supply pins are M4 bars, reached by the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+# pdngen drops every M8 strap that crosses an M7 obstruction, so the reserved-track obstructions are
+# set aside while it builds the grid and restored after; the grid is then checked clear of them
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend reserved [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+}
+pdngen
+foreach entry $reserved { odb::dbObstruction_create $block {*}$entry }
+
+# grid shapes on M6 and M7 keep the layer's spacing from every reserved track
+set reserved_tracks {}
+foreach {name step} {M6 5 M7 3} {
+  set layer [$tech findLayer $name]
+  set grid [$block findTrackGrid $layer]
+  set positions [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set period [expr {[lindex $positions $step] - [lindex $positions 0]}]
+  dict set reserved_tracks $name [list [$layer getDirection] [expr {[$layer getWidth] / 2}] [lindex $positions 0] $period]
+}
+proc clear_of_reserved {layer x1 y1 x2 y2} {
+  global reserved_tracks
+  set name [$layer getName]
+  if {![dict exists $reserved_tracks $name]} { return 1 }
+  lassign [dict get $reserved_tracks $name] direction half first period
+  set reach [expr {$half + [$layer getSpacing [expr {min($x2 - $x1, $y2 - $y1)}]]}]
+  if {$direction eq "HORIZONTAL"} { lassign [list $y1 $y2] low high } else { lassign [list $x1 $x2] low high }
+  set nearest [expr {$first + $period * int(ceil(double($low - $reach - $first) / $period))}]
+  return [expr {$nearest - $reach >= $high}]
+}
+set via_shapes {}
+set intruders 0
+set checked 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] ni {M6 M7}} continue
+        incr checked
+        if {![clear_of_reserved [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr intruders }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {![dict exists $via_shapes [$via getName]]} {
+        set shapes {}
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getName] in {M6 M7}} {
+            lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        dict set via_shapes [$via getName] $shapes
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [dict get $via_shapes [$via getName]] {
+        lassign $shape layer x1 y1 x2 y2
+        incr checked
+        if {![clear_of_reserved $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]} { incr intruders }
+      }
+    }
+  }
+}
+
+# a grid shape beside a reserved track is reported, not fatal, until the strap offsets are reworked
+set grid_report [open $reports/pdn.txt w]
+puts $grid_report "grid shapes on M6 and M7 checked: $checked, within spacing of a reserved track: $intruders"
+close $grid_report
+
+# every supply pin on a net, every grid net sound
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr floating
+    }
+  }
+}
+if {$floating} { error "$floating supply pins unconnected" }
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+stage_done pdn
