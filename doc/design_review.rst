@@ -91,5 +91,5 @@ The plan was reviewed before design work against the statement of work, by worki
    * - 16
      - At global placement the worst paths (-305 ps at SS) start at the slot ring's oldest-slot register, which is decoded across twelve slot states, the oldest-first pick and the macro address multiplexers in one cycle.
      - high
-     - Open. The age order of the slots is to be registered a cycle ahead of the pick, since it changes only when a response ends.
-     - trial 1 in the run records
+     - Open. The age order of the slots is to be registered a cycle ahead of the pick, since it changes only when a response ends. After electrical repair the synchronized core reset leads the same paths (-261 ps), so the reset is to be kept out of the address and issue logic and copied per unit.
+     - trial 1 and its second run in the run records

@@ -37,14 +37,15 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 
 # worst endpoint of each unit and stage of the traversal loop
 set loop_stages {
-  u_scheduler IS u_frame_stack RD u_job_table RD u_loop_datapath RD-DS-BC u_lanes LA-LC u_write_back WB
+  u_traversal.u_scheduler IS u_traversal.u_frame_stack RD u_traversal.u_job_table RD u_traversal.u_loop RD-DS-BC
+  u_traversal.u_lanes LA-LC u_traversal.u_write_back WB
 }
 set worst {}
 set failing {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
   set endpoint [get_full_name [get_property $path_end endpoint]]
   set inst [regsub {/[^/]+$} $endpoint ""]
-  set unit [expr {[regexp {^([^.]+)\.} $inst -> name] ? $name : "(top)"}]
+  if {![regexp {^(u_traversal\.u_[a-z_]+|u_[a-z_]+)\.} $inst -> unit]} { set unit "(top)" }
   set stage [expr {[dict exists $loop_stages $unit] ? [dict get $loop_stages $unit] : "-"}]
   set key "$stage $unit"
   set slack [get_property $path_end slack]
@@ -52,11 +53,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   if {$slack < 0} { dict incr failing $key }
 }
 set table [open $reports/detail_place_stages.txt w]
-puts $table [format "%-9s %-18s %10s %8s  %s" stage unit slack_ps failing "worst path"]
-foreach key [lsort -command {apply {{a b} {expr {[lindex [dict get $::worst $a] 0] < [lindex [dict get $::worst $b] 0] ? -1 : 1}}}} [dict keys $worst]] {
+puts $table [format "%-9s %-26s %10s %8s  %s" stage unit slack_ps failing "worst path"]
+set order {}
+dict for {key entry} $worst { lappend order [list [lindex $entry 0] $key] }
+foreach pair [lsort -real -index 0 $order] {
+  set key [lindex $pair 1]
   lassign [dict get $worst $key] slack endpoint startpoint
   set count [expr {[dict exists $failing $key] ? [dict get $failing $key] : 0}]
-  puts $table [format "%-9s %-18s %10.1f %8d  %s -> %s" {*}$key $slack $count $startpoint $endpoint]
+  puts $table [format "%-9s %-26s %10.1f %8d  %s -> %s" {*}$key $slack $count $startpoint $endpoint]
 }
 close $table
 

@@ -89,3 +89,49 @@ Every worst path but one starts at the oldest-slot register of the slot ring. It
 Planned fix, in this order: register the one-hot age order of the slots a cycle ahead of the pick (it changes only when a response ends), so that IS no longer decodes the oldest slot; then electrical repair and timing repair after placement, which the flow's detailed placement stage runs. The -45 ps target of the trial netlist is not met by this run.
 
 Not run here: electrical and timing repair, clock tree, routing.
+
+Second run: scan stitching and detailed placement
+=================================================
+
+The same netlist went through the project's own flow (``make detail_place`` at eight threads, flow scripts of commit f90c7d4): global placement in 845 s, 16 scan chains stitched by location (14 on ``clk_core``, 2 on ``clk_fabric``, 723 or 724 flops each on the core), then electrical repair (31 slew violations, 58 buffers inserted, 13 cells resized), legal detailed placement and the supply check. Timing repair was not run.
+
+::
+
+  wns max -260.86
+  worst slack min -8.02
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop stage
+     - endpoint unit
+     - worst slack (ps)
+     - failing endpoints
+     - start
+   * - RD
+     - frame stack read address
+     - -260.9
+     - 176
+     - synchronized core reset
+   * - IS
+     - scheduler
+     - -200.4
+     - 1,159
+     - synchronized core reset
+   * - RD
+     - job table address
+     - -131.9
+     - 8
+     - synchronized core reset
+   * - RD, DS, BC
+     - loop datapath
+     - -62.0
+     - 36
+     - issue level register
+   * - LA, LC
+     - lanes
+     - +39.4
+     - 0
+     -
+
+Once the slew of the oldest-slot decode is repaired, the synchronized core reset leads every failing path: one register drives the synchronous clear of about 10,000 flops through a buffer tree and enters the scheduler's next-state and the macro address logic. The fixes are to keep the reset out of the address and issue logic (only control state needs it), to give each unit a registered copy of the reset, and the registered age order of finding 16. The stage table is in runs/trial-1-detail-place-stages.txt, written by flow/detail_place.tcl.

@@ -8,7 +8,7 @@ Global placement of trial 1 (commit 3d97a8f): the eight front macros in the nort
 
 ## Status
 
-The block is not signed off. The full-size RTL, the reference model and the self-checking bench are complete, and sign-off's function checks (lock, design, bench, coverage, mutants) pass. The flow runs through synthesis, scan swap, floorplan, power grid and global placement, with scan stitching and detailed placement scripted after it. Timing at the trial netlist is not met: the worst setup slack after global placement is -304.9 ps at SS against the trial target of -45 ps, and the cause is known (doc/design_review.rst, finding 16). Clock trees, routing, GDS, the hand-off views and the full sign-off run are not built yet, and RTL freeze has not been declared.
+The block is not signed off. The full-size RTL, the reference model and the self-checking bench are complete, and sign-off's function checks (lock, design, bench, coverage, mutants) pass. The flow runs through synthesis, scan swap, floorplan, power grid, global placement, scan stitching (16 chains) and detailed placement with electrical repair; timing repair is not run yet. Timing at the trial netlist is not met: the worst setup slack after detailed placement is -260.9 ps at SS against the trial target of -45 ps. The synchronized core reset and the oldest-slot decode in the issue stage lead the failing paths (runs/trial-1-global-place.rst, doc/design_review.rst finding 16). Clock trees, routing, GDS, the hand-off views and the full sign-off run are not built yet, and RTL freeze has not been declared.
 
 Open items stand in signoff/pending. The figures below come from commit 3d97a8f (RTL, bench and flow scripts of trial 1) unless the row says otherwise.
 
@@ -16,7 +16,7 @@ Open items stand in signoff/pending. The figures below come from commit 3d97a8f 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz, setup uncertainty 25 ps, SS 0.63 V 100 C | worst setup slack -304.9 ps, total -192.7 ns after global placement, not met | trial 1, runs/trial-1-global-place.rst |
+| core clock | 1.1 GHz, setup uncertainty 25 ps, SS 0.63 V 100 C | worst setup slack -260.9 ps, total -132.3 ns after detailed placement with electrical repair (-304.9 ps after global placement), not met | trial 1, runs/trial-1-global-place.rst |
 | node rate, sustained workload | at least 60% | 76.9% over 21,353 cycles | bench `+test=workload`, `signoff run --only lock,design,bench,coverage,mutants` |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles (42 cycles from depth 3 to depth 9) | bench `+test=loop_latency` |
 | size | about 48,000 placed cells, ten SRAM macros | 81,408 synthesized cells with `LANES` = 8, ten macros | trial 1 |
