@@ -12,7 +12,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
 
 # a stage reruns when the content of its inputs changes, the previous stage's stamp among them
-.PHONY: synth scan floorplan pdn global_place stitch detail_place congestion place report_place picture \
+.PHONY: synth scan floorplan pdn global_place stitch detail_place place report_place picture \
         check-floorplan check-floorplan-selftest flow-clean bench model signoff-function signoff-early ci
 
 synth:
@@ -44,11 +44,7 @@ detail_place: stitch
 	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl $(COMMON)" \
 	  $(OPENROAD) flow/detail_place.tcl
 
-congestion: detail_place
-	@$(STAGE) congestion $(FLOW_BUILD)/reports/congestion.png "$(FLOW_BUILD)/detail_place.stamp flow/congestion.tcl flow/draw.py $(COMMON)" \
-	  $(OPENROAD) flow/congestion.tcl
-
-place: congestion
+place: detail_place picture
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/detail_place.odb
 
 # gate after global placement: unconstrained endpoints, and the worst endpoint of each unit

@@ -52,5 +52,6 @@ It runs `signoff run signoff/voxelizer.toml --only lock,design,bench,coverage,mu
 |---|---|
 | `make bench` | all twelve bench runs in Verilator (tb/run.sh) |
 | `make model` | the reference model's tests and the case files |
-| `make synth`, `make scan`, `make floorplan`, `make pdn`, `make place` | the flow, one stage each, checkpoints in build/flow |
+| `make synth`, `make scan`, `make floorplan`, `make pdn`, `make global_place`, `make stitch`, `make detail_place` | the flow, one stage each, checkpoints in build/flow |
+| `make place` | the flow through detailed placement, the placement picture and the floorplan check |
 | `make ci` | the CI command above |
