@@ -17,7 +17,7 @@ module lane_array #(
   localparam int Groups = LANES / 4;
   localparam int Halves = 8 / LANES;
 
-  logic [Groups-1:0][299:0] lane_bound;
+  (* keep *) logic [Groups-1:0][299:0] lane_bound;
   logic [LANES-1:0]         survive;
 
   // eight lanes: one registered copy of the bounds for each group of four

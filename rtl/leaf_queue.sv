@@ -8,6 +8,8 @@ module leaf_queue (
   output logic [12*6-1:0]  partition_count,
 
   input  logic [3:0]       oldest_slot,
+  input  logic [11:0]      oldest_onehot,
+  input  logic [7:0]       oldest_base,
   input  logic             advance,
   output logic             oldest_empty,
   output logic             head_valid,
@@ -62,7 +64,7 @@ module leaf_queue (
 
   // record arrival: the oldest slot skips the macros while nothing of it is stored or in flight
   assign is_oldest = record_slot == oldest_slot;
-  assign bypass = record_valid && is_oldest && !has_stored_q[oldest_slot] && !read_pending_q
+  assign bypass = record_valid && is_oldest && (has_stored_q & oldest_onehot) == '0 && !read_pending_q
                && held_q != 3'(BUFFER);
   assign store = record_valid && !bypass;
   assign write_index = write_index_q[record_slot];
@@ -83,8 +85,8 @@ module leaf_queue (
   end
 
   // read of the oldest slot, retried in the next cycle when a write takes its macro
-  assign read_address = partition_base(oldest_slot) + {3'b000, read_index_q[5:1]};
-  assign read_wanted = has_stored_q[oldest_slot] && held_q != 3'(BUFFER);
+  assign read_address = oldest_base + {3'b000, read_index_q[5:1]};
+  assign read_wanted = (has_stored_q & oldest_onehot) != '0 && held_q != 3'(BUFFER);
   assign read_blocked = write_valid_q && write_odd_q == read_index_q[0];
   assign read_issue = read_wanted && !read_blocked;
 
@@ -143,12 +145,12 @@ module leaf_queue (
         logic [5:0] count_next;
         arrive = record_valid && record_slot == 4'(slot);
         stored_in = store && record_slot == 4'(slot);
-        leave = head_pop && oldest_slot == 4'(slot);
+        leave = head_pop && oldest_onehot[slot];
         count_next = count_q[slot] + 6'(arrive) - 6'(leave);
         count_q[slot] <= count_next;
-        has_stored_q[slot] <= count_next != (oldest_slot == 4'(slot) ? {3'b000, held_next} : 6'd0);
+        has_stored_q[slot] <= count_next != (oldest_onehot[slot] ? {3'b000, held_next} : 6'd0);
         empty_q[slot] <= count_next == 6'd0;
-        if (advance && oldest_slot == 4'(slot))
+        if (advance && oldest_onehot[slot])
           write_index_q[slot] <= '0;
         else if (stored_in)
           write_index_q[slot] <= next_index(write_index_q[slot]);
@@ -160,7 +162,7 @@ module leaf_queue (
     assign partition_count[6*slot +: 6] = count_q[slot];
   end
 
-  assign oldest_empty = empty_q[oldest_slot];
+  assign oldest_empty = (empty_q & oldest_onehot) != '0;
 
   // egress buffer, fed by the bypass or by the macro read of the cycle before
   assign buffer_push = bypass || read_pending_q;

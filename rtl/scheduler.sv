@@ -15,14 +15,14 @@ module scheduler (
   output logic [2:0]      issue_second_octant,
   output logic [3:0]      issue_lane_level,
   output logic            issue_record,
-  input  logic            finish_valid,
-  input  logic [3:0]      finish_slot,
-  input  logic [1:0]      finish_kind,
-  input  logic [2:0]      finish_octant,
-  input  logic            finish_record,
+  input  logic            finish_next_valid,
+  input  logic [3:0]      finish_next_slot,
+  input  logic [1:0]      finish_next_kind,
+  input  logic [2:0]      finish_next_octant,
+  input  logic            finish_next_record,
   input  logic [7:0]      finish_mask,
   input  logic [12*6-1:0] partition_count,
-  input  logic [3:0]      oldest_slot,
+  input  logic [11:0]     oldest_upper,
   output logic            done_valid,
   output logic [3:0]      done_slot
 );
@@ -124,7 +124,7 @@ module scheduler (
   logic [Slots-1:0] grant;
   logic [Slots-1:0] done_hit;
   logic [2:0]       slot_level [Slots];
-  ticket_t          slot_ticket [Slots];
+  ticket_t [Slots-1:0] slot_ticket;
 
   for (genvar s = 0; s < Slots; s++) begin : g_slot
     logic [2:0]  phase;
@@ -141,7 +141,6 @@ module scheduler (
 
     logic        start_hit;
     logic        grant_hit;
-    logic        finish_hit;
     logic [7:0]  current_lowest;
     logic [63:0] leaf_lowest;
     logic        leaf_last;
@@ -151,7 +150,26 @@ module scheduler (
 
     assign start_hit = start_valid && (start_slot == 4'(s));
     assign grant_hit = grant[s];
-    assign finish_hit = finish_valid && (finish_slot == 4'(s));
+
+    // write-back fields decoded a stage ahead, one copy a slot, so that no lane result or write-back
+    // field drives all twelve slots' next-state logic through one buffer tree
+    (* keep *) logic       finish_hit;
+    (* keep *) logic [3:0] finish_kinds;
+    (* keep *) logic [7:0] finish_row;
+    (* keep *) logic       finish_record;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        finish_hit <= 1'b0;
+      else
+        finish_hit <= finish_next_valid && (finish_next_slot == 4'(s));
+    end
+
+    always_ff @(posedge clk) begin
+      finish_kinds <= 4'd1 << finish_next_kind;
+      finish_row <= 8'd1 << finish_next_octant;
+      finish_record <= finish_next_record;
+    end
 
     // the registered ticket names the child and the leaf parent that an issue takes
     assign current_lowest = 8'd1 << ticket.first;
@@ -209,8 +227,8 @@ module scheduler (
       save_enable = 1'b0;
 
       if (finish_hit) begin
-        case (finish_kind)
-          KindRoot: begin
+        case (1'b1)
+          finish_kinds[KindRoot]: begin
             if (depth == 4'd1) begin
               finish_phase = PhaseEnd;
             end else if (finish_mask == 8'd0) begin
@@ -224,7 +242,7 @@ module scheduler (
               finish_phase = (depth == 4'd3) ? PhaseFanout : PhaseDescend;
             end
           end
-          KindFrame: begin
+          finish_kinds[KindFrame]: begin
             if (finish_mask != 8'd0) begin
               save_enable = 1'b1;
               finish_level = level + 3'd1;
@@ -240,10 +258,10 @@ module scheduler (
               finish_phase = PhaseEnd;
             end
           end
-          KindFanout: begin
+          finish_kinds[KindFanout]: begin
             // constant selects; verilator misreads a variable one in the yosys netlist
             for (int o = 0; o < 8; o++) begin
-              if (finish_octant == 3'(o))
+              if (finish_row[o])
                 finish_leaf_bits[8*o +: 8] = finish_mask;
             end
             if (phase == PhaseCollect && fanout_pending == 4'd1) begin
@@ -311,14 +329,14 @@ module scheduler (
     ticket_t    finish_ticket;
     ticket_t    taken_ticket;
 
-    assign finish_fanout_pending = fanout_pending - {3'd0, finish_hit && finish_kind == KindFanout};
+    assign finish_fanout_pending = fanout_pending - {3'd0, finish_hit && finish_kinds[KindFanout]};
     assign finish_in_flight = in_flight - {2'd0, finish_hit};
     assign finish_records_in_flight = records_in_flight - {2'd0, finish_hit && finish_record};
 
     // one leaf pick serves both: a slot picking leaf parents sees no table-changing write-back
     // a leaf-parent write-back changes no issue field, so the ticket holds
     assign pick = leaf_pick(phase == PhaseLeafParent ? taken_leaf_bits : finish_leaf_bits);
-    assign finish_ticket = (finish_hit && finish_kind != KindLeafParent)
+    assign finish_ticket = (finish_hit && !finish_kinds[KindLeafParent])
                          ? make_ticket(finish_phase, depth, finish_level, finish_current, pick) : ticket;
     assign taken_ticket = make_ticket(taken_phase, depth, taken_level, taken_current, pick);
 
@@ -390,16 +408,11 @@ module scheduler (
     end
   end
 
-  // oldest first: slots from oldest_slot up to 11, then from 0
-  logic [Slots-1:0] upper;
+  // oldest first: slots from the oldest up to 11, then from 0
   logic [Slots-1:0] preferred;
   logic [Slots-1:0] candidates;
 
-  for (genvar s = 0; s < Slots; s++) begin : g_age
-    assign upper[s] = 4'(s) >= oldest_slot;
-  end
-
-  assign preferred = eligible & upper;
+  assign preferred = eligible & oldest_upper;
   assign candidates = (preferred != '0) ? preferred : eligible;
   assign grant = issue_enable ? candidates & (~candidates + 12'd1) : '0;
   // the enables of the macros need not wait for the priority pick
@@ -436,7 +449,10 @@ module scheduler (
       done_valid <= done_hit != '0;
   end
 
+  logic [3:0] finish_slot;
+
   always_ff @(posedge clk) begin
+    finish_slot <= finish_next_slot;
     done_slot <= finish_slot;
   end
 

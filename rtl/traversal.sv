@@ -20,7 +20,7 @@ module traversal #(
   output logic              done_valid,
   output logic [3:0]        done_slot,
   input  logic [12*6-1:0]   partition_count,
-  input  logic [3:0]        oldest_slot,
+  input  logic [11:0]       oldest_upper,
   output logic              expansion_issued
 );
 
@@ -80,19 +80,28 @@ module traversal #(
   logic [7:0]   survivor;
   logic [7:0]   finish_mask;
 
+  // local copy of the reset for the issue and setup handshakes
+  // The synchronized reset has a fanout of thousands and would otherwise start the issue pick's path.
+  // The copy runs a cycle late: an issue or a setup start in the first cycle of a reset is cleared
+  // at the next edge with everything else, and setup waits one more cycle after the reset ends.
+  (* keep *) logic handshake_reset;
+
+  always_ff @(posedge clk) begin
+    handshake_reset <= reset;
+  end
+
   // setup bubble
   // the root frame takes the stack write port, so the bubble waits out a frame push
-  // reset holds the macro enables low until the first reset edge has cleared the valid flops
-  assign push_valid = !reset && stage_valid[Add] && stage_kind[Add] == KindFrame;
+  assign push_valid = stage_valid[Add] && stage_kind[Add] == KindFrame;
   assign push_address = {stage_slot[Add], stage_level[Add] + 3'd1};
-  assign start_ready = !reset && !push_valid;
+  assign start_ready = !handshake_reset && !push_valid;
   assign bubble = start_valid && start_ready;
 
   // four lanes take two cycles for an expansion, so an issue never follows another
   if (LANES == 4) begin : g_issue_alternate
-    assign issue_enable = !reset && !bubble && !stage_valid[Read];
+    assign issue_enable = !handshake_reset && !bubble && !stage_valid[Read];
   end else begin : g_issue_every
-    assign issue_enable = !reset && !bubble;
+    assign issue_enable = !handshake_reset && !bubble;
   end
 
   // a setup kept waiting by a push stops further frame issues, so the stack port frees within five cycles
@@ -121,14 +130,14 @@ module traversal #(
     .issue_second_octant (issue_second_octant),
     .issue_lane_level    (issue_lane_level),
     .issue_record        (issue_record),
-    .finish_valid        (stage_valid[WriteBack]),
-    .finish_slot         (stage_slot[WriteBack]),
-    .finish_kind         (stage_kind[WriteBack]),
-    .finish_octant       (stage_first_octant[WriteBack]),
-    .finish_record       (stage_record[WriteBack]),
+    .finish_next_valid   (stage_valid[WriteBack-1]),
+    .finish_next_slot    (stage_slot[WriteBack-1]),
+    .finish_next_kind    (stage_kind[WriteBack-1]),
+    .finish_next_octant  (stage_first_octant[WriteBack-1]),
+    .finish_next_record  (stage_record[WriteBack-1]),
     .finish_mask         (finish_mask),
     .partition_count     (partition_count),
-    .oldest_slot         (oldest_slot),
+    .oldest_upper        (oldest_upper),
     .done_valid          (done_valid),
     .done_slot           (done_slot)
   );

@@ -59,6 +59,9 @@ module voxelizer #(
   logic [17:0]       slot_value;
   logic              egress_valid;
   logic [3:0]        egress_slot;
+  logic [11:0]       egress_onehot;
+  logic [11:0]       egress_upper;
+  logic [7:0]        egress_base;
   logic              advance;
   logic              release_slot;
 
@@ -205,6 +208,9 @@ module voxelizer #(
     .advance      (advance),
     .egress_valid (egress_valid),
     .egress_slot  (egress_slot),
+    .egress_onehot (egress_onehot),
+    .egress_upper (egress_upper),
+    .egress_base  (egress_base),
     .release_slot (release_slot)
   );
 
@@ -228,7 +234,7 @@ module voxelizer #(
     .done_valid       (done_valid),
     .done_slot        (done_slot),
     .partition_count  (partition_count),
-    .oldest_slot      (egress_slot),
+    .oldest_upper     (egress_upper),
     .expansion_issued (expansion_issued)
   );
 
@@ -241,6 +247,8 @@ module voxelizer #(
     .record_data     (record_data),
     .partition_count (partition_count),
     .oldest_slot     (egress_slot),
+    .oldest_onehot   (egress_onehot),
+    .oldest_base     (egress_base),
     .advance         (advance),
     .oldest_empty    (oldest_empty),
     .head_valid      (head_valid),
