@@ -12,8 +12,9 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
 
 # a stage reruns when the content of its inputs changes, the previous stage's stamp among them
-.PHONY: synth scan floorplan pdn global_place stitch detail_place place report_place picture \
-        check-floorplan check-floorplan-selftest flow-clean bench model signoff-function signoff-early ci
+.PHONY: synth scan floorplan pdn global_place stitch detail_place congestion place report_place picture \
+        check-floorplan check-floorplan-selftest flow-clean bench model signoff-function signoff-early \
+        scan-sim-stitched ci
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON): the RTL file list is missing"; exit 1; }
@@ -44,7 +45,11 @@ detail_place: stitch
 	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl $(COMMON)" \
 	  $(OPENROAD) flow/detail_place.tcl
 
-place: detail_place picture
+congestion: detail_place
+	@$(STAGE) congestion $(FLOW_BUILD)/reports/congestion.png "$(FLOW_BUILD)/detail_place.stamp flow/congestion.tcl flow/draw.py $(COMMON)" \
+	  $(OPENROAD) flow/congestion.tcl
+
+place: congestion
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/detail_place.odb
 
 # gate after global placement: unconstrained endpoints, and the worst endpoint of each unit
@@ -59,17 +64,20 @@ picture: global_place
 
 # own checks
 
-CHECK_DB ?= $(FLOW_BUILD)/global_place.odb
-check-floorplan:
+# chains are checked too, so the check needs a stitched database
+CHECK_DB ?= $(FLOW_BUILD)/stitch.odb
+check-floorplan: stitch
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check/floorplan_check.tcl
 
-# the check must reject a copy of the database with one macro rotated
-check-floorplan-selftest: global_place
-	CHECK_DB=$(FLOW_BUILD)/global_place.odb BAD_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/bad_floorplan.tcl
-	@if CHECK_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/floorplan_check.tcl; then \
-	  echo "floorplan check passed a rotated macro"; exit 1; \
+# the check must reject a copy of the stitched database with one macro rotated, and for the rotation
+check-floorplan-selftest: stitch
+	CHECK_DB=$(FLOW_BUILD)/stitch.odb BAD_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/bad_floorplan.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/floorplan_check.tcl > $(FLOW_BUILD)/reports/rotated_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/rotated_check.txt; echo "floorplan check passed a rotated macro"; exit 1; \
+	elif ! grep -q '^MISS orient .*R90' $(FLOW_BUILD)/reports/rotated_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/rotated_check.txt; echo "floorplan check failed the rotated copy, but not on the rotation"; exit 1; \
 	else \
-	  echo "floorplan check rejected the rotated macro, as it must"; \
+	  grep '^MISS' $(FLOW_BUILD)/reports/rotated_check.txt; echo "floorplan check rejected the rotated macro, as it must"; \
 	fi
 
 flow-clean:
@@ -91,5 +99,14 @@ signoff-function:
 signoff-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb
 
+# later stages and own checks
+include $(wildcard mk/*.mk)
+
+# scan shift through every chain of the stitched netlist, which stands in for the routed one in CI
+scan-sim-stitched: stitch
+	@$(MAKE) --no-print-directory scan-netlist SCAN_DB=$(FLOW_BUILD)/stitch.odb
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=build/sims/netlist/stitch.v
+
 # the test command of continuous integration
-ci: model signoff-function report_place check-floorplan check-floorplan-selftest signoff-early
+ci: model signoff-function report_place check-floorplan check-floorplan-selftest signoff-early \
+    four-state-sim four-state-sim-selftest scan-sim-stitched
