@@ -4,9 +4,11 @@ read_db $build/stitch.odb
 set block [ord::get_db_block]
 load_timing
 
-# electrical repair and legal placement; padding is set after repair, which may delete cells that it names
+# electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 apply_padding
 detailed_placement
 optimize_mirroring

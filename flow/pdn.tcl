@@ -11,9 +11,10 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the M5 to M8 stacks must land between reserved tracks: single-cut stacks with M5 straps centred on the M7
-# track after each reserved one and M8 straps on the M6 track two above a reserved one, pitches in whole
-# periods; pdngen counts an offset to the strap's centre
+# the M5 to M8 stacks must land between reserved tracks: single-cut stacks, M5 straps midway between two
+# reserved M7 tracks, M8 straps on the M6 track two above a reserved one, pitches in whole periods. The M5
+# pitch is short enough that every channel between macros holds both nets, since pdngen's channel repair
+# would otherwise add a strap off the period. pdngen counts an offset to the strap's centre.
 set core [$block getCoreArea]
 set m6_period [expr {5 * 0.064}]
 set m7_period [expr {3 * 0.064}]
@@ -22,7 +23,7 @@ proc period_offset {start first period} {
   return [expr {$offset - floor($offset / $period) * $period}]
 }
 set m5_width 0.12
-set m5_pitch [expr {28 * $m7_period}]
+set m5_pitch [expr {16 * $m7_period}]
 set m5_offset [period_offset [expr {[$core xMin] / double($dbu)}] [expr {0.016 + 1.5 * 0.064}] $m7_period]
 set m8_width 1.0
 set m8_pitch [expr {32 * $m6_period}]
@@ -108,10 +109,10 @@ foreach net {VDD VSS} {
   }
 }
 
-# a grid shape beside a reserved track is reported, not fatal, until the strap offsets are reworked
 set grid_report [open $reports/pdn.txt w]
 puts $grid_report "grid shapes on M6 and M7 checked: $checked, within spacing of a reserved track: $intruders"
 close $grid_report
+if {$intruders} { error "$intruders grid shapes within spacing of a reserved track" }
 
 # every supply pin on a net, every grid net sound
 set floating 0

@@ -60,6 +60,9 @@ hierarchy -check -top $top
 yosys proc
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 
+# registers behind a wire that the RTL marks keep, such as copies made to split a fanout, are not merged
+setattr -set keep 1 {w:*} {a:keep} %i {%ci1:+$dff,$adff[Q]} {t:$dff} {t:$adff} %u %i
+
 # the reset synchronizers keep both flops
 set synchronizers [tee -q -s result.string select -list-mod sync_reset*]
 if {![llength $synchronizers]} { error "no sync_reset module in the design" }

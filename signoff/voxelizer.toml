@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/synth_yosys.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -56,8 +56,9 @@ foreach inst $macros {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set orient [$inst getOrient]
-  item "orient $name" [expr {$orient in {R0 MY MX R180}}] "$master $orient"
-  item "halo $name" [expr {[$inst getHalo] ne "NULL"}] "keep-out halo present"
+  item "orient $name" [expr {$orient in {R0 MY MX}}] "$master $orient"
+  set halo [$inst getHalo]
+  item "halo $name" [expr {$halo ne "NULL" && min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) > 0}] "keep-out halo present"
   item "fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "status [$inst getPlacementStatus]"
   set box [$inst getBBox]
   if {$master eq "fakeram7_256x32"} {
@@ -66,6 +67,44 @@ foreach inst $macros {
     item "north $name" [expr {$core_top - [$box yMax] / $dbu < 5.0}] [format "top at %.2f um" [expr {[$box yMax] / $dbu}]]
   }
 }
+
+# north row west to east: queue, job table facing across the spine channel, stack pairs
+proc macro_named {master pattern} {
+  foreach inst $::macros {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} { return $inst }
+  }
+  return NULL
+}
+set row [list [macro_named fakeram7_64x256 {desc_queue}] [macro_named fakeram7_64x256 {job_table\..*lo}] [macro_named fakeram7_64x256 {job_table\..*hi}]]
+foreach bank {0 1 2 3 4} { lappend row [macro_named fakeregfile_128x64 "g_bank\\\\?\\\[$bank\\\\?\\\]"] }
+set ordered [expr {"NULL" ni $row}]
+if {$ordered} {
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    if {[[[lindex $row $index] getBBox] xMin] < [[[lindex $row [expr {$index - 1}]] getBBox] xMax]} { set ordered 0 }
+  }
+}
+item north_row_order $ordered "descriptor queue, job table low and high, stack banks 0 to 4 from west to east"
+if {"NULL" ni $row} {
+  item spine_channel [expr {[[lindex $row 1] getOrient] eq "MY" && [[lindex $row 2] getOrient] eq "R0"}] \
+    "job table macros face each other: [[lindex $row 1] getOrient] [[lindex $row 2] getOrient]"
+}
+
+# no row reaches into a macro's halo
+set intruding 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} continue
+  set x1 [expr {[$box xMin] - [$halo xMin]}]
+  set y1 [expr {[$box yMin] - [$halo yMin]}]
+  set x2 [expr {[$box xMax] + [$halo xMax]}]
+  set y2 [expr {[$box yMax] + [$halo yMax]}]
+  foreach row_box [$block getRows] {
+    set rbox [$row_box getBBox]
+    if {[$rbox xMin] < $x2 && [$rbox xMax] > $x1 && [$rbox yMin] < $y2 && [$rbox yMax] > $y1} { incr intruding }
+  }
+}
+item halo_rows [expr {$intruding == 0}] "$intruding rows reach into a macro halo"
 
 # pin sides
 set die [$block getDieArea]
@@ -137,14 +176,102 @@ foreach {name step} {M6 5 M7 3} {
   item "reserved $name" [expr {$open == 0 && $reserved > 0}] "$reserved reserved tracks, $open not blocked across the die"
 }
 
-# routing layers in the flow settings
-set file [open $flow_dir/floorplan.tcl]
-set text [read $file]
-close $file
-item routing_layers [regexp -- {set_routing_layers -signal M2-M7 -clock M4-M7} $text] "signals M2 to M7, clocks M4 to M7"
+# routing layers as the flow set them in the database
+set layers {}
+foreach getter {getMinRoutingLayer getMaxRoutingLayer getMinLayerForClock getMaxLayerForClock} {
+  set level [$block $getter]
+  set layer [$tech findRoutingLayer $level]
+  lappend layers [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
+}
+item routing_layers [expr {$layers eq {M2 M7 M4 M7}}] "signals [lindex $layers 0] to [lindex $layers 1], clocks [lindex $layers 2] to [lindex $layers 3], M8 and M9 left to the grid"
 
 # scan flops
 item scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+
+# chains: each scan_in through SI and QN to its scan_out, on one clock, 0 to 13 on clk_core and 14, 15 on clk_fabric
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set next [$input getNet] }
+        }
+      }
+    }
+    set net $next
+  }
+  return none
+}
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] in {rst_core_n rst_fabric_n}}] }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+# next element of a chain: the scan flop whose SI the net reaches, through buffers and inverters, or a scan_out port
+proc follow {net} {
+  set nets [list $net]
+  set found {}
+  for {set count 0} {$count < 4096 && [llength $nets]} {incr count} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+set stitched 0
+set chain_misses {}
+set on_chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set want [expr {$chain < 14 ? "clk_core" : "clk_fabric"}]
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set last NULL
+  set ended NULL
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next [follow $net]
+    if {[llength $next] != 1} break
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} { set ended $object; break }
+    set last $object
+    incr length
+    dict set clocks [clock_of $last] 1
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$length} { incr stitched }
+  incr on_chains $length
+  if {!$length || $ended ne $out || [dict keys $clocks] ne [list $want] || [first_stage $last]} {
+    lappend chain_misses "$chain: $length flops on [dict keys $clocks]"
+  }
+}
+item chains [expr {$stitched == 16 && ![llength $chain_misses] && $on_chains == $scan_flops}] \
+  "$stitched of 16 chains stitched, $on_chains of $scan_flops scan flops on them, misses: [lrange $chain_misses 0 3]"
 
 if {$misses} {
   puts "FLOORPLAN CHECK FAILED: $misses misses"
