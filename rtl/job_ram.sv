@@ -23,7 +23,7 @@ module job_ram (
 
   // single port: the setup bubble keeps the loop off the port
   always_ff @(posedge clk) begin
-    assert (!(write_request && read_request));
+    assert ((write_request && read_request) !== 1'b1);
   end
 
 endmodule

@@ -6,6 +6,7 @@ module loop_datapath #(
   input  logic [431:0]       job_word,
   input  logic [2:0]         read_level,
   input  logic [2:0]         descend_level,
+  input  logic [1:0]         read_steps,
   input  logic [1:0]         descend_steps,
   input  logic [2:0]         first_octant,
   input  logic [2:0]         second_octant,
@@ -55,6 +56,7 @@ module loop_datapath #(
   logic signed [17:0] rotation [9];
   logic signed [17:0] read_rotation [9];
   logic signed [17:0] read_shifted [9];
+  logic signed [17:0] read_lane_rotation [9];
   logic [17:0]        read_projection [15];
   logic [269:0]       read_radius;
 
@@ -67,6 +69,7 @@ module loop_datapath #(
     for (int e = 0; e < 9; e++) begin
       read_rotation[e] <= rotation[e];
       read_shifted[e] <= (rotation[e] >>> read_level) >>> 1;
+      read_lane_rotation[e] <= ((rotation[e] >>> read_level) >>> 1) >>> read_steps;
     end
     for (int k = 0; k < 15; k++)
       read_projection[k] <= frame[18*k +: 18];
@@ -245,25 +248,36 @@ module loop_datapath #(
 
   assign margin = {descend_lane_level, 1'b0} + {1'b0, descend_lane_level} + 5'd3;
 
-  // lane steps, each a signed sum of shifted rotation entries
+  // lane steps, each a signed sum of shifted rotation entries; the shift by the descend steps is done in RD
   for (genvar e = 0; e < 9; e++) begin : g_lane_rotation
-    always_comb begin
-      case (descend_steps)
-        2'd0:    lane_rotation[e] = read_shifted[e];
-        2'd1:    lane_rotation[e] = read_shifted[e] >>> 1;
-        default: lane_rotation[e] = read_shifted[e] >>> 2;
-      endcase
-    end
-
+    assign lane_rotation[e] = read_lane_rotation[e];
     assign step_entry[e] = {{2{lane_rotation[e][17]}}, lane_rotation[e]};
   end
 
   // box axis j: R[0][j] plus or minus R[1][j] plus or minus R[2][j], at index 4j+p
+  // one carry-save level and one add: a negated entry is its complement plus one, which enters the free
+  // low bit of the carry, and a - b - c is formed as the complement of ~a + b + c
   for (genvar j = 0; j < 3; j++) begin : g_box_step
-    assign step_value[20*(4*j+0) +: 20] = step_entry[j] + step_entry[3+j] + step_entry[6+j];
-    assign step_value[20*(4*j+1) +: 20] = step_entry[j] - step_entry[3+j] + step_entry[6+j];
-    assign step_value[20*(4*j+2) +: 20] = step_entry[j] + step_entry[3+j] - step_entry[6+j];
-    assign step_value[20*(4*j+3) +: 20] = step_entry[j] - step_entry[3+j] - step_entry[6+j];
+    for (genvar p = 0; p < 4; p++) begin : g_sign
+      localparam bit NegateFirst = p == 3;
+      localparam bit NegateSecond = p == 1;
+      localparam bit NegateThird = p == 2;
+
+      logic [19:0] partial_sum;
+      logic [19:0] partial_carry;
+      logic [19:0] total;
+
+      carry_save_adder u_box_sum (
+        .first  (NegateFirst ? ~step_entry[j] : step_entry[j]),
+        .second (NegateSecond ? ~step_entry[3+j] : step_entry[3+j]),
+        .third  (NegateThird ? ~step_entry[6+j] : step_entry[6+j]),
+        .sum    (partial_sum),
+        .carry  (partial_carry)
+      );
+
+      assign total = partial_sum + (partial_carry | 20'(NegateSecond || NegateThird));
+      assign step_value[20*(4*j+p) +: 20] = NegateFirst ? ~total : total;
+    end
   end
 
   // cross axis (i, j): R[i+1][j] minus or plus R[i+2][j], at index 12+2(3i+j)+q

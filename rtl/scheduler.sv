@@ -5,7 +5,7 @@ module scheduler (
   input  logic [3:0]      start_slot,
   input  logic [3:0]      start_depth,
   input  logic            issue_enable,
-  input  logic            hold_frames,
+  input  logic            hold_frames_next,
   output logic            issue_valid,
   output logic [3:0]      issue_slot,
   output logic [1:0]      issue_kind,
@@ -53,6 +53,17 @@ module scheduler (
     logic [3:0] lane_level;
     logic       record;
   } ticket_t;
+
+  // a slot's issue request, from its state in the cycle of the request
+  function automatic logic wants_issue(logic [2:0] phase, logic [3:0] depth, logic room, logic hold_frames);
+    case (phase)
+      PhaseRoot:       return (depth != 4'd1) || room;
+      PhaseDescend:    return !hold_frames;
+      PhaseFanout:     return 1'b1;
+      PhaseLeafParent: return room;
+      default:         return 1'b0;
+    endcase
+  endfunction
 
   function automatic logic [2:0] lowest_index(logic [7:0] mask);
     logic [2:0] index;
@@ -198,17 +209,6 @@ module scheduler (
       end
     end
 
-    // issue request
-    always_comb begin
-      case (phase)
-        PhaseRoot:       eligible[s] = (depth != 4'd1) || room;
-        PhaseDescend:    eligible[s] = !hold_frames;
-        PhaseFanout:     eligible[s] = 1'b1;
-        PhaseLeafParent: eligible[s] = room;
-        default:         eligible[s] = 1'b0;
-      endcase
-    end
-
     assign slot_level[s] = level;
     assign slot_ticket[s] = ticket;
 
@@ -352,37 +352,65 @@ module scheduler (
     assign room_now = records_held < 7'(PartitionSize);
     assign room_after_issue = records_held < 7'(PartitionSize - 1);
 
+    logic [2:0] phase_next;
+    logic       room_next;
+    logic [3:0] depth_next;
+
+    always_comb begin
+      if (start_hit) begin
+        phase_next = PhaseRoot;
+        room_next = room_now;
+      end else if (grant_hit) begin
+        phase_next = taken_phase;
+        room_next = ticket.record ? room_after_issue : room_now;
+      end else begin
+        phase_next = done_hit[s] ? PhaseIdle : finish_phase;
+        room_next = room_now;
+      end
+    end
+
+    assign depth_next = start_hit ? start_depth : depth;
+
+    // the issue request is registered from the next state, so that the pick starts at a flop
+    logic request;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         phase <= PhaseIdle;
-        fanout_pending <= '0;
-        in_flight <= '0;
-        records_in_flight <= '0;
         room <= 1'b0;
-      end else if (start_hit) begin
-        phase <= PhaseRoot;
+        request <= 1'b0;
+      end else begin
+        phase <= phase_next;
+        room <= room_next;
+        request <= wants_issue(phase_next, depth_next, room_next, hold_frames_next);
+      end
+    end
+
+    assign eligible[s] = request;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
         fanout_pending <= '0;
         in_flight <= '0;
         records_in_flight <= '0;
-        room <= room_now;
+      end else if (start_hit) begin
+        fanout_pending <= '0;
+        in_flight <= '0;
+        records_in_flight <= '0;
       end else if (grant_hit) begin
-        phase <= taken_phase;
         fanout_pending <= finish_fanout_pending + {3'd0, phase == PhaseFanout};
         in_flight <= finish_in_flight + 3'd1;
         records_in_flight <= finish_records_in_flight + {2'd0, ticket.record};
-        room <= ticket.record ? room_after_issue : room_now;
       end else begin
-        phase <= done_hit[s] ? PhaseIdle : finish_phase;
         fanout_pending <= finish_fanout_pending;
         in_flight <= finish_in_flight;
         records_in_flight <= finish_records_in_flight;
-        room <= room_now;
       end
     end
 
     always_ff @(posedge clk) begin
+      depth <= depth_next;
       if (start_hit) begin
-        depth <= start_depth;
         level <= '0;
         current <= '0;
         leaf_bits <= '0;
@@ -404,7 +432,7 @@ module scheduler (
 
     // a finishing walk has nothing left to issue
     always_ff @(posedge clk) begin
-      assert (!(done_hit[s] && grant_hit));
+      assert ((done_hit[s] && grant_hit) !== 1'b1);
     end
   end
 

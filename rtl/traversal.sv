@@ -49,7 +49,6 @@ module traversal #(
   logic       issue_record;
   logic       bubble;
   logic       issue_enable;
-  logic       setup_waiting;
 
   logic       stage_valid [1:6];
   logic [3:0] stage_slot [1:6];
@@ -104,13 +103,8 @@ module traversal #(
     assign issue_enable = !handshake_reset && !bubble;
   end
 
-  // a setup kept waiting by a push stops further frame issues, so the stack port frees within five cycles
-  always_ff @(posedge clk) begin
-    if (reset)
-      setup_waiting <= 1'b0;
-    else
-      setup_waiting <= start_valid && !start_ready;
-  end
+  // a setup kept waiting by a push stops further frame issues from the next cycle, so the stack port frees
+  // within five cycles
 
   // issue
   scheduler u_scheduler (
@@ -120,7 +114,7 @@ module traversal #(
     .start_slot          (start_slot),
     .start_depth         (start_depth),
     .issue_enable        (issue_enable),
-    .hold_frames         (setup_waiting),
+    .hold_frames_next    (start_valid && !start_ready),
     .issue_valid         (issue_valid),
     .issue_slot          (issue_slot),
     .issue_kind          (issue_kind),
@@ -226,6 +220,7 @@ module traversal #(
     .frame            (stack_read_frame),
     .job_word         (job_word),
     .read_level       (stage_level[Read]),
+    .read_steps       (stage_steps[Read]),
     .descend_level    (stage_level[Descend]),
     .descend_steps    (stage_steps[Descend]),
     .first_octant     (stage_first_octant[Descend]),

@@ -98,6 +98,15 @@ module voxelizer #(
     .reset         (reset)
   );
 
+  // The traversal unit, the slot ring and the leaf queue hold most of the reset's loads and never meet
+  // a transfer within a cycle of a reset edge, so they take a registered copy. The synchronized reset
+  // then reaches the port gates and the units at the ports through a small tree.
+  (* keep *) logic reset_inner;
+
+  always_ff @(posedge clk_core) begin
+    reset_inner <= reset;
+  end
+
   sync_reset u_sync_fabric (
     .clk           (clk_fabric),
     .reset_n_async (rst_fabric_n),
@@ -201,7 +210,7 @@ module voxelizer #(
 
   slot_ring u_slot_ring (
     .clk          (clk_core),
-    .reset        (reset),
+    .reset        (reset_inner),
     .allocate     (allocate),
     .available    (slot_available),
     .alloc_slot   (alloc_slot),
@@ -219,7 +228,7 @@ module voxelizer #(
     .LANES (LANES)
   ) u_traversal (
     .clk              (clk_core),
-    .reset            (reset),
+    .reset            (reset_inner),
     .scan_en          (scan_en),
     .start_valid      (start_valid),
     .start_ready      (start_ready),
@@ -241,7 +250,7 @@ module voxelizer #(
   // output side
   leaf_queue u_leaf_queue (
     .clk             (clk_core),
-    .reset           (reset),
+    .reset           (reset_inner),
     .record_valid    (record_valid),
     .record_slot     (record_slot),
     .record_data     (record_data),

@@ -80,7 +80,7 @@ module reset_tb;
     "register reset values",
     "job response known and complete",
     "map_out 0 from S3 to E3, then map_in two edges later",
-    "macro enables known from S4"
+    "macro enables known from S5"
   };
   int samples [Checks];
   int failures [Checks];
@@ -215,8 +215,9 @@ module reset_tb;
       for (int i = 0; i < 16; i++)
         check(ScanOut, known(scan_out[i]), $sformatf("scan_out[%0d] is %b at %s", i, scan_out[i], core_name(upcoming)));
 `endif
-      // registers clear at S3, so what they drive is known from S4
-      if (upcoming >= core_s1 + 3)
+      // the units at the ports clear at S3 and the inner units, on a registered copy of the reset, at S4,
+      // so what they drive is known from S5
+      if (upcoming >= core_s1 + 4)
         check_macro_enables(upcoming);
     end
 
