@@ -169,4 +169,4 @@ The peak rate is ``LANES``/8 expansions per cycle. The node rate of a run is exp
 Clocks and resets
 =================
 
-``clk_core`` runs at 1.1 GHz (period 0.909 ns) and ``clk_fabric`` at 1.0 GHz, asynchronous to it, clocking only the pass-through. Scan shift runs both at 100 MHz. Each clock domain has its own active-low reset, asserted and released through a two-flop synchronizer, so every other flop is reset synchronously. ASAP7 has no scan flop with an asynchronous reset, which rules out asynchronous assertion.
+``clk_core`` runs at 1.1 GHz (period 0.909 ns) and ``clk_fabric`` at 1.0 GHz, asynchronous to it, clocking only the pass-through. Scan shift runs both at 100 MHz. Each clock domain has its own active-low reset, asserted and released through a two-flop synchronizer, so every other flop is reset synchronously. ASAP7 has no scan flop with an asynchronous reset, which rules out asynchronous assertion. The units at the ports (ingress, descriptor queue, job setup, configuration registers, egress) take the synchronizer's output. The traversal unit, the slot ring and the leaf queue hold most of the reset's loads and take a registered copy of it, one cycle later in both directions. No transfer reaches them within a cycle of a reset edge, so the timing seen at the ports is that of the interface manual.
