@@ -93,3 +93,18 @@ The plan was reviewed before design work against the statement of work, by worki
      - high
      - Open. The age order of the slots is to be registered a cycle ahead of the pick, since it changes only when a response ends. After electrical repair the synchronized core reset leads the same paths (-261 ps), so the reset is to be kept out of the address and issue logic and copied per unit.
      - trial 1 and its second run in the run records
+
+Surviving mutants
+=================
+
+Sign-off's mutant check leaves two scheduler mutants alive. Neither can be seen at the ports for any legal input, for the reasons below, so no test can kill them. A third survivor of an earlier draw (a frame's pop mask with one bit inverted after a dead end) is killed by the ``backtrack`` case of bench run ``directed``, which sends seven mirror images of a box whose walks back up from a dead end through every slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it cannot be observed
+   * - depth bit 3 stuck at 0 in the comparison ``depth != 2`` of a slot's leaf pick
+     - A slot's depth comes only from the ``DEPTH`` register, which accepts 1 to 9 and resets to 9. With bit 3 held at 0, depths 8 and 9 read as 0 and 1, which also differ from 2. Only a depth of 10 would read as 2, and that write is dropped. A slot uses the leaf pick only in its leaf-parent phase, which it reaches only after a start has loaded its depth.
+   * - the fan-out item of the write-back decode held true, so that a leaf-parent write-back also takes it
+     - That item changes the slot's phase only in the collect phase with one fan-out pending. A slot is never in that phase while one of its leaf parents is in flight, because the grant of its last leaf parent moves it on, and it returns to the fan-out phase only through the write-back of a frame expansion issued later in the same in-order pipeline. A new walk starts only after every write-back of the old one. A bench build of the mutant with a monitor for a leaf-parent write-back meeting a slot in the collect phase passed all twelve runs without the monitor firing, while a control monitor on the same write-back in the leaf-parent phase fired 25,071 times.

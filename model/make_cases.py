@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from voxelizer_model import (  # noqa: E402
     DEPTH, DROP_COUNT, EXPANSION_COUNT, JOB_COUNT, KIND_JOB, KIND_READ, KIND_WRITE,
     ORIGIN_X, ORIGIN_Y, ORIGIN_Z, RECORD_COUNT, ROOT_HALF, UNIT, WORKSPACE,
-    Descriptor, Model, header, read_beat, write_beat, write_hex,
+    Descriptor, Model, default_margin, header, read_beat, setup_job, step_table, wrap_signed,
+    write_beat, write_hex,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -428,6 +429,98 @@ def tangent(rng):
     return stream.beats
 
 
+# dead ends
+
+def dead_ends(setup, depth, margin=default_margin):
+    """Frames that the walk returns to after a dead end.
+
+    A dead end is a node on a frame level (2 to D - 3) that survives while none
+    of its children does, and that is the last surviving child of its parent.
+    The walk then goes back to the deepest frame below the parent that still has
+    children to visit. Each item gives that frame's level and its mask of
+    children still to visit.
+    """
+    frame_top = depth - 3
+    steps = [None] + [step_table(setup.terms, level) for level in range(1, frame_top + 2)]
+    bounds = [None] + [tuple(setup.radius[k] + (setup.norm[k] >> level) + margin(level)
+                             for k in range(15))
+                       for level in range(1, frame_top + 2)]
+    remaining = [0] * frame_top
+    found = []
+
+    def survivors(level, projection):
+        base = [wrap_signed(value, 18) for value in projection]
+        children = [[wrap_signed(base[k] - step[k], 20) for k in range(15)] for step in steps[level + 1]]
+        mask = sum(1 << octant for octant, child in enumerate(children)
+                   if all(abs(child[k]) <= bounds[level + 1][k] for k in range(15)))
+        return mask, children
+
+    def visit(level, projection):
+        mask, children = survivors(level, projection)
+        for octant in range(8):
+            if not mask >> octant & 1:
+                continue
+            remaining[level] = mask >> (octant + 1) << (octant + 1)
+            below, _ = survivors(level + 1, children[octant])
+            if below and level + 1 < frame_top:
+                visit(level + 1, children[octant])
+            elif not below and not remaining[level]:
+                earlier = [frame for frame in range(level) if remaining[frame]]
+                if earlier:
+                    found.append((earlier[-1], remaining[earlier[-1]]))
+        remaining[level] = 0
+
+    if depth >= 5:
+        visit(0, list(setup.projection))
+    return found
+
+
+# A box beside an edge of a node at level 6 that passes the node's test on every axis while each child
+# fails on one of them, found by a search of boxes placed at the edge of a node's bound. In every mirror
+# image but the one in z alone, that node is the last child of its frame and the walk pops to level 3 or 4.
+DEAD_END_BOX = Descriptor(0x00, (76669, 51767, 121922), (39, 1816, 2532),
+                          ((51654, -39463, 8335), (-36595, -51548, -17279), (16961, 8965, -62665)))
+SLOTS = 12
+
+
+def mirror_images(descriptor, depth=9):
+    """The mirror images of a box, about the center planes of the workspace, that meet a dead end.
+
+    Rows of the rotation are negated for each mirrored axis, and column 0 too
+    when an odd number of axes is mirrored, so that the matrix stays a rotation
+    of the same box.
+    """
+    images = []
+    for signs in range(8):
+        flipped = [signs >> m & 1 for m in range(3)]
+        center = tuple(WORKSPACE - 1 - value if flip else value
+                       for value, flip in zip(descriptor.center, flipped))
+        rows = [[-entry if flip else entry for entry in row] for row, flip in zip(descriptor.rotation, flipped)]
+        if sum(flipped) % 2:
+            rows = [[-row[0], row[1], row[2]] for row in rows]
+        image = Descriptor(descriptor.tag, center, descriptor.half, tuple(map(tuple, rows)))
+        if dead_ends(setup_job(image, (0, 0, 0)), depth):
+            images.append(image)
+    if not images:
+        raise ValueError("no mirror image of the box meets a dead end")
+    return images
+
+
+def backtrack(rng):
+    stream = Stream()
+    stream.write(DEPTH, 9)
+
+    # slots are taken in turn, so job n runs in slot n mod 12 and every slot walks every image
+    images = mirror_images(DEAD_END_BOX)
+    for number in range(SLOTS * len(images)):
+        image = images[number % len(images)]
+        stream.job(number, image.center, image.half, image.rotation)
+    stream.read(EXPANSION_COUNT, 0xE0)
+    stream.read(JOB_COUNT, 0xE1)
+    stream.read(RECORD_COUNT, 0xE2)
+    return stream.beats
+
+
 GENERATORS = {
     "workload": workload,
     "directed": directed,
@@ -435,6 +528,7 @@ GENERATORS = {
     "wrap": wrapped,
     "mixed": mixed,
     "tangent": tangent,
+    "backtrack": backtrack,
 }
 
 
@@ -468,6 +562,20 @@ def workload_statistics(run):
     return lines
 
 
+def backtrack_statistics(run):
+    returns = {}
+    walks = 0
+    for job in run.jobs:
+        frames = dead_ends(setup_job(job.descriptor, job.origin), job.depth)
+        walks += bool(frames)
+        for frame in frames:
+            returns[frame] = returns.get(frame, 0) + 1
+    lines = [f"jobs with a dead end: {walks}"]
+    for (level, mask), count in sorted(returns.items()):
+        lines.append(f"returns to the frame at level {level} with children 0x{mask:02x} left: {count}")
+    return lines
+
+
 def info_lines(name, beats, run):
     lines = [
         f"case: {name}",
@@ -488,6 +596,8 @@ def info_lines(name, beats, run):
     ]
     if name == "workload":
         lines += workload_statistics(run)
+    if name == "backtrack":
+        lines += backtrack_statistics(run)
     return lines
 
 

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import make_cases  # noqa: E402
 from voxelizer_model import (  # noqa: E402
-    DEPTH, DROP_COUNT, EXPANSION_COUNT, JOB_COUNT, KIND_JOB, LANE_COUNT, ORIGIN_X, ORIGIN_Y,
+    DEPTH, DROP_COUNT, EXPANSION_COUNT, JOB_COUNT, KIND_JOB, KIND_READ, LANE_COUNT, ORIGIN_X, ORIGIN_Y,
     ORIGIN_Z, RECORD_COUNT, RESET, ROOT_HALF, UNIT, WORKSPACE, Descriptor, Model,
     axis_terms, bits_of, default_margin, header, read_beat, read_hex, setup_job, step_table,
     traverse_exact, write_beat,
@@ -390,6 +390,42 @@ class MarginTest(unittest.TestCase):
     def test_check_with_nothing_legal_fails(self):
         stream = [write_beat(ORIGIN_X, 100000)] + job()
         self.assertFalse(Model(check=True).run(stream).check_passed())
+
+
+class BacktrackTest(unittest.TestCase):
+    def test_every_image_is_legal_and_meets_a_dead_end(self):
+        for image in make_cases.mirror_images(make_cases.DEAD_END_BOX):
+            self.assertTrue(image.in_legal_range((0, 0, 0)))
+            frames = make_cases.dead_ends(setup_job(image, (0, 0, 0)), 9)
+            self.assertTrue(frames)
+            for level, mask in frames:
+                self.assertLess(level, 6)
+                self.assertNotEqual(mask, 0)
+
+    def test_a_box_without_dead_end_is_refused(self):
+        point = Descriptor(0, (65536, 65536, 65536), (0, 0, 0), IDENTITY)
+        self.assertEqual(make_cases.dead_ends(setup_job(point, (0, 0, 0)), 9), [])
+        with self.assertRaises(ValueError):
+            make_cases.mirror_images(point)
+
+    def test_shallow_walks_have_no_dead_end(self):
+        setup = setup_job(make_cases.DEAD_END_BOX, (0, 0, 0))
+        self.assertTrue(make_cases.dead_ends(setup, 9))
+        for depth in range(1, 5):
+            self.assertEqual(make_cases.dead_ends(setup, depth), [])
+
+    def test_every_slot_walks_every_image(self):
+        beats = read_hex(os.path.join(make_cases.CASES, "backtrack.in.hex"), 32)
+        run = Model().run(beats)
+        images = {job.descriptor.center for job in run.jobs}
+        pairs = {(number % make_cases.SLOTS, job.descriptor.center) for number, job in enumerate(run.jobs)}
+        self.assertEqual(len(pairs), make_cases.SLOTS * len(images))
+        # slots go to jobs and reads, so no read may come before the last job
+        kinds = [bits_of(beat, 122, 3) for beat in beats if bits_of(beat, 127, 1)]
+        self.assertNotIn(KIND_READ, kinds[:-len(run.reads)])
+        self.assertEqual([read.low == read.high for read in run.reads], [True] * 3)
+        for job in run.jobs:
+            self.assertTrue(make_cases.dead_ends(setup_job(job.descriptor, job.origin), job.depth))
 
 
 class CaseFileTest(unittest.TestCase):

@@ -1054,6 +1054,7 @@ module voxelizer_tb;
     play_case("tangent");
     play_case("wrap");
     play_case("mixed");
+    play_case("backtrack");
     core_reset_now(4);
     wait (core_high >= 4);
     gap_percent = 20;
