@@ -79,7 +79,8 @@ set leaf_odd [find_macro fakeram7_256x32 {u_leaf_queue\..*odd\.}]
 
 # north row, west to east: queue, job table across the spine channel, stack pairs; pins face the channels
 set job_gap 10.0
-set spine_channel 15.0
+# the job-table pins, about a thousand, leave through the spine channel, which 15 um left congested
+set spine_channel 24.0
 set stack_gap 8.0
 set row {}
 lappend row $descriptor_queue MY $job_gap $job_low MY $spine_channel $job_high R0 $stack_gap
