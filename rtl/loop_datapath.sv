@@ -10,6 +10,7 @@ module loop_datapath #(
   input  logic [1:0]         descend_steps,
   input  logic [2:0]         first_octant,
   input  logic [2:0]         second_octant,
+  input  logic [3:0]         read_lane_level,
   input  logic [3:0]         descend_lane_level,
   // only a single lane group holds its bounds
   /* verilator lint_off UNUSEDSIGNAL */
@@ -57,6 +58,7 @@ module loop_datapath #(
   logic signed [17:0] read_rotation [9];
   logic signed [17:0] read_shifted [9];
   logic signed [17:0] read_lane_rotation [9];
+  logic [4:0]         read_margin;
   logic [17:0]        read_projection [15];
   logic [269:0]       read_radius;
 
@@ -71,6 +73,7 @@ module loop_datapath #(
       read_shifted[e] <= (rotation[e] >>> read_level) >>> 1;
       read_lane_rotation[e] <= ((rotation[e] >>> read_level) >>> 1) >>> read_steps;
     end
+    read_margin <= {read_lane_level, 1'b0} + {1'b0, read_lane_level} + 5'd3;
     for (int k = 0; k < 15; k++)
       read_projection[k] <= frame[18*k +: 18];
     read_radius <= job_word[431:162];
@@ -90,7 +93,6 @@ module loop_datapath #(
   logic [19:0]        node_sum [15];
   logic [19:0]        node_carry [15];
   logic [19:0]        norm [12];
-  logic [4:0]         margin;
   logic [299:0]       base_bound;
   logic [19:0]        descend_sum [15];
   logic [19:0]        descend_carry [15];
@@ -243,10 +245,9 @@ module loop_datapath #(
     end
 
     // radius plus margin, the shifted norm follows in the carry stage
-    assign base_bound[20*k +: 20] = {2'd0, read_radius[18*k +: 18]} + {15'd0, margin};
+    assign base_bound[20*k +: 20] = {2'd0, read_radius[18*k +: 18]} + {15'd0, read_margin};
   end
 
-  assign margin = {descend_lane_level, 1'b0} + {1'b0, descend_lane_level} + 5'd3;
 
   // lane steps, each a signed sum of shifted rotation entries; the shift by the descend steps is done in RD
   for (genvar e = 0; e < 9; e++) begin : g_lane_rotation

@@ -335,7 +335,39 @@ module scheduler (
 
     // one leaf pick serves both: a slot picking leaf parents sees no table-changing write-back
     // a leaf-parent write-back changes no issue field, so the ticket holds
-    assign pick = leaf_pick(phase == PhaseLeafParent ? taken_leaf_bits : finish_leaf_bits);
+    // A fan-out write-back replaces one row with the lane results, and a root write-back at depth 2 fills
+    // row 0. The pick over the other rows comes from registers, so the late results only choose between
+    // it and the lowest bit of their own row.
+    logic [63:0] other_rows;
+    logic [5:0]  other_pick;
+    logic [7:0]  rows_below;
+    logic        other_below;
+    logic [5:0]  finish_pick;
+
+    for (genvar r = 0; r < 8; r++) begin : g_other_row
+      assign other_rows[8*r +: 8] = finish_row[r] ? 8'd0 : leaf_bits[8*r +: 8];
+      assign rows_below[r] = other_rows[8*r +: 8] != 8'd0 && (finish_row >> (r + 1)) != 8'd0;
+    end
+
+    assign other_pick = leaf_pick(other_rows);
+    assign other_below = rows_below != 8'd0;
+
+    always_comb begin
+      finish_pick = leaf_pick(leaf_bits);
+      if (finish_hit && finish_kinds[KindRoot] && depth == 4'd2 && finish_mask != 8'd0)
+        finish_pick = {3'd0, lowest_index(finish_mask)};
+      if (finish_hit && finish_kinds[KindFanout]) begin
+        finish_pick = other_pick;
+        if (!other_below && finish_mask != 8'd0) begin
+          for (int o = 0; o < 8; o++) begin
+            if (finish_row[o])
+              finish_pick = {3'(o), lowest_index(finish_mask)};
+          end
+        end
+      end
+    end
+
+    assign pick = phase == PhaseLeafParent ? leaf_pick(taken_leaf_bits) : finish_pick;
     assign finish_ticket = (finish_hit && !finish_kinds[KindLeafParent])
                          ? make_ticket(finish_phase, depth, finish_level, finish_current, pick) : ticket;
     assign taken_ticket = make_ticket(taken_phase, depth, taken_level, taken_current, pick);

@@ -91,7 +91,14 @@ module traversal #(
 
   // setup bubble
   // the root frame takes the stack write port, so the bubble waits out a frame push
-  assign push_valid = stage_valid[Add] && stage_kind[Add] == KindFrame;
+  // the push flag is registered a stage ahead, so that it can select the stack's write word directly
+  always_ff @(posedge clk) begin
+    if (reset)
+      push_valid <= 1'b0;
+    else
+      push_valid <= stage_valid[Carry] && stage_kind[Carry] == KindFrame;
+  end
+
   assign push_address = {stage_slot[Add], stage_level[Add] + 3'd1};
   assign start_ready = !handshake_reset && !push_valid;
   assign bubble = start_valid && start_ready;
@@ -200,12 +207,12 @@ module traversal #(
     assign push_projection[18*k +: 18] = node_projection[0][20*k +: 18];
   end
 
-  assign stack_write_frame = bubble ? {24'd0, start_root} : {stage_key[Add], push_projection};
+  assign stack_write_frame = push_valid ? {stage_key[Add], push_projection} : {24'd0, start_root};
 
   frame_stack u_frame_stack (
     .clk           (clk),
     .write_request (bubble || push_valid),
-    .write_address (bubble ? {start_slot, 3'd0} : push_address),
+    .write_address (push_valid ? push_address : {start_slot, 3'd0}),
     .write_frame   (stack_write_frame),
     .read_request  (issue_valid),
     .read_address  ({issue_slot, issue_level}),
@@ -221,6 +228,7 @@ module traversal #(
     .job_word         (job_word),
     .read_level       (stage_level[Read]),
     .read_steps       (stage_steps[Read]),
+    .read_lane_level  (stage_lane_level[Read]),
     .descend_level    (stage_level[Descend]),
     .descend_steps    (stage_steps[Descend]),
     .first_octant     (stage_first_octant[Descend]),
