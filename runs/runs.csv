@@ -1,3 +1,7 @@
 run,date,commit,lanes,stage_reached,synth_cells,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,record
 trial-1,2026-12-23,3d97a8f,8,global placement (no repair),81408,-304.9,-192.7,-7.9,not run,not run,10694,runs/trial-1-global-place.rst
 trial-1b,2026-12-23,f90c7d4,8,detailed placement (electrical repair only),81408,-260.9,-132.3,-8.0,not run,not run,10694,runs/trial-1-global-place.rst
+trial-2a,2026-12-23,3d97a8f RTL with the grid and placement scripts of 6a5c84d before timing repair,8,detailed placement (electrical repair only),81398,-594.3,-565.7,-7.9,350,not run,10694,runs/trial-2-placement.rst
+trial-2b,2026-12-23,817f1e5 RTL with flow 6a5c84d,8,detailed placement with timing repair,79334,-126.0,-34.1,-7.9,1496,not run,not recorded,runs/trial-2-placement.rst
+trial-2c,2026-12-24,4a7de14 with a partial blockage in the spine channel,8,failed in detailed placement (DPL-0036),81577,-79.3 before legalization,not recorded,not recorded,not run,not run,not recorded,runs/trial-2-placement.rst
+trial-2d,2026-12-24,650dbb3,8,detailed placement with timing repair,81577,-65.1,-5.8,-8.1,248,not run,10948,runs/trial-2-placement.rst
