@@ -14,7 +14,7 @@ COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
 # a stage reruns when the content of its inputs changes, the previous stage's stamp among them
 .PHONY: synth scan floorplan pdn global_place stitch detail_place congestion place report_place picture \
         check-floorplan check-floorplan-selftest flow-clean bench model signoff-function signoff-early \
-        scan-sim-stitched ci
+        scan-sim-stitched signoff ci
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON): the RTL file list is missing"; exit 1; }
@@ -98,6 +98,24 @@ signoff-function:
 
 signoff-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb
+
+# from a clean checkout to GDS and the views, then the sign-off command in both modes and every own check;
+# each runs even when an earlier one fails, and the target fails if any did
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-rules check-rules-selftest check-clocks \
+              check-clocks-selftest check-vt check-vt-selftest scan-sim scan-sim-selftest four-state-sim \
+              four-state-sim-selftest four-state-sim-netlist four-state-sim-netlist-selftest
+signoff: finish views
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) > build/signoff/run.log 2>&1; \
+	tail -n 3 build/signoff/run.log; \
+	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_BUILD)/final.odb > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -n 1 build/signoff/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command and every own check passed"
 
 # later stages and own checks
 include $(wildcard mk/*.mk)

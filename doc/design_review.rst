@@ -89,10 +89,10 @@ The plan was reviewed before design work against the statement of work, by worki
      - The block keeps eight lanes, and the planned size is corrected to the measured one. Nothing is padded or cut.
      - trial 1 in the run records; both lane counts pass every bench run
    * - 16
-     - At global placement the worst paths (-305 ps at SS) start at the slot ring's oldest-slot register, which is decoded across twelve slot states, the oldest-first pick and the macro address multiplexers in one cycle.
+     - At global placement the worst paths (-305 ps at SS) start at the slot ring's oldest-slot register, which is decoded across twelve slot states, the oldest-first pick and the macro address multiplexers in one cycle. After electrical repair the synchronized core reset, with about 1,700 loads, leads the same paths (-261 ps).
      - high
-     - Open. The age order of the slots is to be registered a cycle ahead of the pick, since it changes only when a response ends. After electrical repair the synchronized core reset leads the same paths (-261 ps), so the reset is to be kept out of the address and issue logic and copied per unit.
-     - trial 1 and its second run in the run records
+     - The egress slot is also kept decoded in the slot ring, each slot registers its issue request from its next state, the write-back fields are decoded a stage early in each slot, and the traversal unit, the slot ring and the leaf queue take a registered copy of the reset. With the loop datapath changes of trial 2 the placed design reaches -43.9 ps at SS.
+     - trial 2 in the run records, fifth run
 
 Surviving mutants
 =================

@@ -170,3 +170,22 @@ Clocks and resets
 =================
 
 ``clk_core`` runs at 1.1 GHz (period 0.909 ns) and ``clk_fabric`` at 1.0 GHz, asynchronous to it, clocking only the pass-through. Scan shift runs both at 100 MHz. Each clock domain has its own active-low reset, asserted and released through a two-flop synchronizer, so every other flop is reset synchronously. ASAP7 has no scan flop with an asynchronous reset, which rules out asynchronous assertion. The units at the ports (ingress, descriptor queue, job setup, configuration registers, egress) take the synchronizer's output. The traversal unit, the slot ring and the leaf queue hold most of the reset's loads and take a registered copy of it, one cycle later in both directions. No transfer reaches them within a cycle of a reset edge, so the timing seen at the ports is that of the interface manual.
+
+Floorplan
+=========
+
+The block is a rectangle at 1.6:1 with the long side west to east. The core is sized so that the synthesized cells with scan flops plus the macros fill 52% of it. The placed design of trial 2 (fifth run) has 11,351 um2 of cells and 6,775 um2 of macros, which gives a core of 236.1 by 147.7 um inside a die of 238.3 by 149.9 um. The outline is fixed at RTL freeze, which has not been declared.
+
+Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 10 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 199.6 um wide with its channels. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Tap cells stand every 25 um.
+
+The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. The lane stripes of the architecture are not fenced: flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to trace a lane's logic.
+
+Routing and power
+-----------------
+
+Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fifth M6 track and every third M7 track, counted from the first track at the die's lower-left corner, are reserved for the chip: 469 of 2,341 M6 tracks and 1,241 of 3,723 M7 tracks, each blocked across the die by an obstruction. The grid has M1 and M2 rails, M5 straps midway between two reserved M7 tracks, and M8 and M9 straps, with single-cut stacks from M5 to M8 that land between reserved tracks. The grid stage fails if any of its shapes lies within spacing of a reserved track (none of 13,398 in the fifth run of trial 2).
+
+Clock trees
+-----------
+
+``clk_core`` enters at the north edge above the spine channel and is built as one tree whose nets above the leaves route on M5 to M7. The SRAM clock pins join the register tree rather than a tree of their own, so that the macros are clocked with their registers. ``clk_fabric`` enters at the west edge and serves the two pass-through columns. Skew must stay within 80 ps and insertion delay at most 350 ps at every corner. The trees are not built yet.

@@ -5,3 +5,4 @@ trial-2a,2026-12-23,3d97a8f RTL with the grid and placement scripts of 6a5c84d b
 trial-2b,2026-12-23,817f1e5 RTL with flow 6a5c84d,8,detailed placement with timing repair,79334,-126.0,-34.1,-7.9,1496,not run,not recorded,runs/trial-2-placement.rst
 trial-2c,2026-12-24,4a7de14 with a partial blockage in the spine channel,8,failed in detailed placement (DPL-0036),81577,-79.3 before legalization,not recorded,not recorded,not run,not run,not recorded,runs/trial-2-placement.rst
 trial-2d,2026-12-24,650dbb3,8,detailed placement with timing repair,81577,-65.1,-5.8,-8.1,248,not run,10948,runs/trial-2-placement.rst
+trial-2e,2026-12-24,daad15c RTL with flow 650dbb3,8,detailed placement with timing repair,86643,-43.9,-0.13,-8.0,621,not run,11351,runs/trial-2-placement.rst

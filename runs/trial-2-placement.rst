@@ -2,7 +2,7 @@
 Trial 2: the traversal loop's placed timing
 ===========================================
 
-Trial 1 left the placed design at -260.9 ps at SS, led by the synchronized core reset and the oldest-slot decode in IS. Trial 2 took the same flow stages (eight threads, ``make congestion``) through four more runs, each started from synthesis, with RTL and flow changes read off the worst paths of the run before. Every run kept the bench passing with unchanged cycle counts.
+Trial 1 left the placed design at -260.9 ps at SS, led by the synchronized core reset and the oldest-slot decode in IS. Trial 2 took the same flow stages (eight threads, ``make congestion``) through five more runs, each started from synthesis, with RTL and flow changes read off the worst paths of the run before. Every run kept the bench passing with unchanged cycle counts.
 
 Runs
 ====
@@ -35,6 +35,11 @@ Runs
      - -65.1
      - -5.8
      - 248
+   * - 2e
+     - RTL daad15c, flow 650dbb3
+     - -43.9
+     - -0.13
+     - 621
 
 Hold before hold repair was -7.9 to -8.1 ps in every run. Run 2d placed 84,110 cells on a core of 233.5 by 146.1 um (die 235.7 by 148.2 um), sized from 81,592 cells after scan swap and the macros at 52%, with SLVT on 2.9% of cells after synthesis.
 
@@ -134,5 +139,43 @@ Run 2d met the congestion goal of the trial (248 tracks of overflow in 177 gcell
 The worst path runs from lane 0's survivor flop through 270 ps of repeaters to the scheduler, then through a slot's fan-out write-back and the leaf pick over all 64 bits of its table into the slot's ticket. The RD-to-DS path forms the level margin and adds it to the radius in one cycle, and the stack's write word is selected by the setup bubble, which depends on the push in the same cycle.
 
 The next RTL changes are again the same at the ports: the pick for a fan-out write-back is taken over the table's other rows from registers, so the late lane results only choose between it and the lowest bit of their own row; the margin is formed in RD; and the push flag is registered a stage ahead and selects the stack's write word and address directly.
+
+Run 2e
+======
+
+Run 2e, with those three changes (RTL daad15c, flow 650dbb3), placed 89,303 cells (taps and repair buffers included) on a core of 236.1 by 147.7 um (die 238.3 by 149.9 um), sized from 86,643 synthesized cells (72,056 in the traversal unit) after scan swap and the macros at 52%, with SLVT on 2.9% of cells. Timing repair took the design from -693.2 ps to -7.3 ps, and detailed placement left it at -43.9 ps with a total of -0.13 ns over 28 endpoints, within the trial target of -45 ps. Hold before hold repair is -8.0 ps. Global routing overflows 621 tracks in 406 gcells, most of them at the mouth of the spine channel (doc/images/trial-2-congestion.png), which detailed routing has to absorb or a later floorplan change has to remove::
+
+    tns max -128.82
+    wns max -43.88
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - worst (ps)
+     - failing endpoints
+   * - IS
+     - traversal control (issue fields into RD)
+     - -43.9
+     - 1
+   * - WB to IS
+     - scheduler
+     - -7.4
+     - 24
+   * - RD, DS, BC
+     - loop datapath
+     - -6.6
+     - 2
+   * - 
+     - leaf queue
+     - -0.2
+     - 1
+   * - LA, LC
+     - lanes
+     - +63.5
+     - 0
+
+The worst path now runs from the registered push flag through the setup bubble and the issue enable into the pick and the issue fields of RD. The run's stage table is in runs/trial-2-detail-place-stages.txt and its congestion summary in runs/trial-2-congestion.txt.
 
 Not run here: clock tree, routing and the sign-off checks after placement.
