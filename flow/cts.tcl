@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+read_db $build/detail_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+load_corners $corners
+read_constraints $func_sdc
+set_wire_models
+bar_cells
+
+# the builder would give the SRAMs a tree of their own, clocked well before the registers,
+# so their clock pins are left off while it runs and hung on the register tree after
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend macro_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# dummy loads are off, since with three corners loaded the builder picks one from a library without a LEF
+# master (CTS-0118); the nets get no wider rule, which the global router spent most of an hour taking off
+# again one net at a time to clear the congestion (GRT-0273)
+set tree_buffer BUFx12f_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# a buffer beside each clock pin, so that the port's driving cell sees a short net; placed before
+# the tree, it would leave the builder with a buffered root that it no longer rebuilds
+foreach clock {clk_core clk_fabric} {
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell $tree_buffer -net $clock -location [list $x $y] -buffer_name clkbuf_port_$clock
+}
+
+# leaf nets: nets of the ungated tree that clock registers; the builder hangs clock gates higher up
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+# each SRAM gets a buffer of its own, fed from the net above its nearest leaf buffer
+set macro_buffers 0
+set grouped {}
+foreach entry $macro_pins {
+  lassign $entry iterm net
+  dict lappend grouped [list [$iterm getInst] [$net getName]] $iterm
+}
+dict for {key iterms} $grouped {
+  lassign $key inst root_name
+  set root [$block findNet $root_name]
+  set box [[lindex $iterms 0] getBBox]
+  set nearest ""
+  set best 1e30
+  foreach leaf [leaf_nets $root] {
+    lassign [[[driver_of $leaf] getInst] getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} { error "no leaf of the $root_name tree for [$inst getName]" }
+  set leaf_buffer [[driver_of $nearest] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $parent
+    lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [$parent getName] -load_pins $pins \
+    -location $location -buffer_name clkbuf_sram_$macro_buffers
+  incr macro_buffers
+}
+puts "SRAM clock buffers: $macro_buffers for [llength $macro_pins] pins"
+apply_padding
+detailed_placement
+
+# timing with the built tree; port budgets now count from the registers' mean arrival
+estimate_parasitics -placement
+read_built_constraints
+set tree_timing [timing_lines]
+set tree_clocks [clock_lines]
+
+# setup repair is capped, since a netlist far from closure would otherwise hold the stage for hours
+set setup_iterations 1500
+set hold_margin 10
+repair_timing -setup -max_iterations $setup_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+apply_padding
+detailed_placement
+if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
+
+global_connect
+estimate_parasitics -placement
+write_stage_report cts [list \
+  "timing after the tree, before repair" $tree_timing \
+  "clock arrival after the tree, before repair (ps)" $tree_clocks \
+  "timing after repair (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" [timing_lines] \
+  "clock arrival after repair (ps)" [clock_lines] \
+  "tree" [list "SRAM clock pins hung on the register tree: [llength $macro_pins], by $macro_buffers buffers" [slvt_line $block]]]
+
+stage_done cts

@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] backend.tcl]
+source $flow_dir/route_checks.tcl
+
+read_db $build/detail_route.odb
+set block [ord::get_db_block]
+load_corners $corners
+set_wire_models
+bar_cells
+foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
+read_built_constraints
+set routed_timing [timing_lines]
+
+# what each cell and net was before the fixes
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc pins_of {net} {
+  set names {}
+  foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+  return [lsort $names]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connections [$net getName] [pins_of $net]
+}
+
+# last fixes on the extracted database: slew and capacitance, then the remaining setup and hold endpoints
+set_route_layers
+global_route -start_incremental
+repair_design
+set setup_iterations 300
+set hold_margin 10
+repair_timing -setup -max_iterations $setup_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# only new and resized cells may move while they are legalized
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+apply_padding
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
+global_connect
+
+# nets whose pins changed or moved lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set before [expr {[dict exists $cells [$inst getName]] ? [dict get $cells [$inst getName]] : {}}]
+      if {[lindex $before 1] ne [$inst getLocation] || [lindex $before 0] ne [[$inst getMaster] getName]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$touched} { incr rerouted }
+}
+global_route -end_incremental -allow_congestion -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer M7 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+stage_done eco
+
+lassign [trunk_layer_misses $block wires {clk_core clk_fabric}] trunk_nets leaf_nets trunk_misses
+set grid_misses [grid_layer_misses $block wires]
+lassign [reserved_track_misses $block] reserved_shapes reserved_misses
+set file [open $reports/eco_layers.txt w]
+foreach miss [concat $trunk_misses $grid_misses $reserved_misses] { puts $file $miss }
+close $file
+
+extract_to $build/eco.spef
+read_built_constraints
+write_stage_report eco [list \
+  "changes" [list \
+    "cells added or resized: [llength $changed]" \
+    "nets routed again: $rerouted" \
+    [slvt_line $block]] \
+  "routing" [list \
+    "router violations: $violations (eco_drc.rpt)" \
+    "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
+    "signal wires on M8 or M9: [llength $grid_misses]" \
+    "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7"] \
+  "timing before the fixes, extracted" $routed_timing \
+  "timing after the fixes (setup capped at $setup_iterations iterations, hold margin $hold_margin ps), extracted" [timing_lines] \
+  "clock arrival (ps)" [clock_lines]]

@@ -1,0 +1,70 @@
+# own checks of the clock tree and the routed database
+
+CHECK_THREADS := 2
+CHECK_OPENROAD := FLOW_THREADS=$(CHECK_THREADS) openroad -no_splash -threads $(CHECK_THREADS) -exit
+ROUTED_DB ?= $(FLOW_BUILD)/final.odb
+TREE_DB ?= $(FLOW_BUILD)/cts.odb
+CLOCK_DB ?= $(ROUTED_DB)
+CLOCK_CORNERS := SS TT FF
+
+.PHONY: check-rules check-rules-selftest check-clocks check-clocks-selftest check-vt check-vt-selftest
+
+check-rules: finish
+	CHECK_DB=$(ROUTED_DB) $(CHECK_OPENROAD) flow/check/rules.tcl
+
+# one planted offender for each rule, each of which must be reported under its own rule
+check-rules-selftest: finish
+	CHECK_DB=$(ROUTED_DB) BAD_DB=$(FLOW_BUILD)/rules_bad.odb $(CHECK_OPENROAD) flow/check/bad_rules.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/rules_bad.odb $(CHECK_OPENROAD) flow/check/rules.tcl > $(FLOW_BUILD)/reports/rules_bad_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/rules_bad_check.txt; echo "rules check passed a database with planted offenders"; exit 1; \
+	fi
+	@for plant in clock_layers:selftest_clock_net padding:selftest_padding_cell reserved_tracks:selftest_reserved_net; do \
+	  rule=$${plant%%:*}; name=$${plant#*:}; \
+	  if ! grep -q "^MISS $$rule:" $(FLOW_BUILD)/reports/rules_bad_check.txt || \
+	     ! grep -q "^  $$rule: .*$$name" $(FLOW_BUILD)/reports/rules_bad_rules.txt; then \
+	    cat $(FLOW_BUILD)/reports/rules_bad_check.txt; echo "rules check missed $$name under $$rule"; exit 1; \
+	  fi; \
+	  grep -m1 "^  $$rule: .*$$name" $(FLOW_BUILD)/reports/rules_bad_rules.txt; \
+	done
+	@echo "rules check rejected every planted offender under its own rule, as it must"
+
+# one openroad session a corner; every corner runs, and any miss fails the target
+check-clocks: finish
+	@failed=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner $(CHECK_OPENROAD) flow/check/clock_check.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock check failed at$$failed"; exit 1; fi
+
+# a flop moved onto the clock port's net must fail skew, named as the earliest sink, and a corner
+# without Liberty must fail as such
+check-clocks-selftest: cts
+	CHECK_DB=$(TREE_DB) BAD_DB=$(FLOW_BUILD)/clocks_bad.odb $(CHECK_OPENROAD) flow/check/bad_clocks.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/clocks_bad.odb CHECK_CORNER=SS $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_bad_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/clocks_bad_check.txt; echo "clock check passed a flop on the port's net"; exit 1; \
+	elif ! grep -q '^MISS skew clk_fabric: .* at selftest_early_flop/CLK to ' $(FLOW_BUILD)/reports/clocks_bad_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/clocks_bad_check.txt; echo "clock check failed the copy, but not on the early flop's skew"; exit 1; \
+	fi
+	@grep '^MISS skew clk_fabric' $(FLOW_BUILD)/reports/clocks_bad_check.txt
+	@mkdir -p $(FLOW_BUILD)/no_lib
+	@if CHECK_DB=$(TREE_DB) CHECK_CORNER=SS CHECK_LIB_DIR=$(FLOW_BUILD)/no_lib $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; echo "clock check passed without Liberty"; exit 1; \
+	elif ! grep -q '^MISS liberty: 0 cell libraries' $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; echo "clock check failed without Liberty, but not on the Liberty"; exit 1; \
+	fi
+	@grep '^MISS liberty' $(FLOW_BUILD)/reports/clocks_no_lib_check.txt
+	@echo "clock check rejected the early flop and the missing corner, as it must"
+
+check-vt: finish
+	CHECK_DB=$(ROUTED_DB) $(CHECK_OPENROAD) flow/check/vt_mix.tcl
+
+# LVT cells swapped to SLVT up to 40% must fail the SLVT share and nothing else
+check-vt-selftest: finish
+	CHECK_DB=$(ROUTED_DB) BAD_DB=$(FLOW_BUILD)/vt_bad.odb $(CHECK_OPENROAD) flow/check/bad_vt.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/vt_bad.odb $(CHECK_OPENROAD) flow/check/vt_mix.tcl > $(FLOW_BUILD)/reports/vt_bad_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/vt_bad_check.txt; echo "vt check passed 40% SLVT"; exit 1; \
+	elif [ "$$(grep -c '^MISS' $(FLOW_BUILD)/reports/vt_bad_check.txt)" != 1 ] || ! grep -q '^MISS slvt_share' $(FLOW_BUILD)/reports/vt_bad_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/vt_bad_check.txt; echo "vt check failed the swapped copy, but not on the SLVT share alone"; exit 1; \
+	fi
+	@grep '^MISS' $(FLOW_BUILD)/reports/vt_bad_check.txt
+	@echo "vt check rejected the SLVT share, as it must"
