@@ -117,7 +117,8 @@ set hold_margin 10
 repair_timing -setup -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 apply_padding
-detailed_placement
+# the default reach of 500 sites left ten ingress flops unplaced in the channel beside the descriptor queue
+detailed_placement -max_displacement {3000 600}
 if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
 
 global_connect

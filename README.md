@@ -8,11 +8,11 @@ Detailed placement of trial 2, fifth run (commit daad15c): the eight front macro
 
 ## Status
 
-The block is not signed off. The full-size RTL, the reference model and the self-checking bench are complete, and sign-off's function checks (lock, design, bench, coverage, mutants) pass. The flow runs through synthesis, scan swap, floorplan, power grid, global placement, scan stitching (16 chains), detailed placement with electrical and timing repair, and a global-routing congestion estimate. The trial netlist's timing target is met: the worst setup slack after detailed placement is -43.9 ps at SS against -45 ps (runs/trial-2-placement.rst). The scan shift simulation and the four-state reset simulation are written and run in CI.
+The block is not signed off. The full-size RTL, the reference model and the self-checking bench are complete, and sign-off's function checks (lock, design, bench, coverage, mutants) pass. The flow runs through synthesis, scan swap, floorplan, power grid, global placement, scan stitching (16 chains), detailed placement with electrical and timing repair, a global-routing congestion estimate and the clock trees. The trial netlist's timing target is met: the worst setup slack after detailed placement is -43.9 ps at SS against -45 ps (runs/trial-2-placement.rst). The scan shift simulation and the four-state reset simulation are written and run in CI.
 
 Open:
 
-- Clock trees, routing, the ECO stage, GDS, the hand-off views and the full sign-off run in both modes are not built. The scripts of these stages (flow/cts.tcl to flow/views.tcl, mk/backend.mk) and of the project's checks of the routed design (flow/check/rules.tcl, clock_check.tcl, vt_mix.tcl, mk/checks.mk) are in the repository but have not been run end to end. The one clock-tree run on this placement built the trees and repaired setup to -9.5 ps and hold to +10 ps, then failed to legalize ten ingress flops (runs/cts-1.rst). `make signoff` therefore cannot pass yet.
+- Routing, the ECO stage, GDS, the hand-off views and the full sign-off run in both modes are not built. The scripts of these stages (flow/cts.tcl to flow/views.tcl, mk/backend.mk) and of the project's checks of the routed design (flow/check/rules.tcl, clock_check.tcl, vt_mix.tcl, mk/checks.mk) are in the repository but have not been run end to end. The clock-tree stage has run on this placement: after repair, setup is -10.0 ps at SS and hold is met at SS, TT and FF (+5.2 ps at FF), with a `clk_core` insertion delay of at most 298.3 ps and an arrival spread of 88.9 ps at SS, over the 80 ps skew limit (runs/cts-1.rst, stage figures on estimated parasitics). `make signoff` therefore cannot pass yet.
 - RTL freeze has not been declared, so the outline below is not yet fixed.
 - Global routing of the placed design still overflows 621 tracks, mostly at the mouth of the spine channel.
 - The lane stripes of the floorplan are not fenced (signoff/pending).
@@ -35,7 +35,7 @@ Figures come from the run named in each row. Trial 2's fifth run used RTL daad15
 | scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed | 16 chains stitched, 769 flops on each clk_core chain and 273 on each clk_fabric chain, all shifted in simulation | trial 2, fifth run; `make scan-sim-stitched`, also in CI |
 | four-state reset | no control output unknown after reset | pass (Icarus, RTL) | `make four-state-sim` in CI |
 | constraints | port budgets, drivers, loads, derates, exceptions with reasons | `signoff run --early` PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing | CI, trial 1 database |
-| clock skew, insertion delay | 80 ps, 350 ps | not measured: the first tree run stopped in legalization | runs/cts-1.rst |
+| clock skew, insertion delay | 80 ps, 350 ps | `clk_core` spread 88.9 ps at SS (75.0 TT, 68.8 FF), insertion at most 298.3 ps; `clk_fabric` spread 19.8 ps, insertion at most 211.1 ps; skew not met at SS. The clock stage's own figures; the project's clock check has not run on this database | clock-tree run 2 on trial 2's placement, runs/cts-1.rst |
 | static IR drop | 3% per rail | not run | |
 | manufacturability rules | zero violations on the routed database | not routed; the grid stage finds no grid shape near a reserved track | |
 | DRC, LVS, antennas | as the sign-off command judges | not run | |
