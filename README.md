@@ -13,6 +13,7 @@ The block is not signed off. The full-size RTL, the reference model and the self
 Open:
 
 - Routing, the ECO stage, GDS, the hand-off views and the full sign-off run in both modes are not built. The scripts of these stages (flow/cts.tcl to flow/views.tcl, mk/backend.mk) and of the project's checks of the routed design (flow/check/rules.tcl, clock_check.tcl, vt_mix.tcl, mk/checks.mk) are in the repository but have not been run end to end. The clock-tree stage has run on this placement: after repair, setup is -10.0 ps at SS and hold is met at SS, TT and FF (+5.2 ps at FF), with a `clk_core` insertion delay of at most 298.3 ps and an arrival spread of 88.9 ps at SS, over the 80 ps skew limit (runs/cts-1.rst, stage figures on estimated parasitics). `make signoff` therefore cannot pass yet.
+- The clock tree's `clk_core` arrival spread is 88.9 ps at SS, over the 80 ps skew limit (signoff/pending).
 - RTL freeze has not been declared, so the outline below is not yet fixed.
 - Global routing of the placed design still overflows 621 tracks, mostly at the mouth of the spine channel.
 - The lane stripes of the floorplan are not fenced (signoff/pending).
