@@ -211,3 +211,26 @@ proc slvt_line {block} {
   }
   return [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }
+
+# repair buffers fill the ingress channel beside the descriptor queue, where the default reach of 500
+# sites by 100 rows left flops unplaced; a failed legalization leaves its database behind
+proc legalize {name} {
+  apply_padding
+  if {[catch { detailed_placement -max_displacement {3000 600} } message]} {
+    write_db $::build/${name}_unplaced.odb
+    error "legalization failed, database in ${name}_unplaced.odb: $message"
+  }
+  if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
+}
+
+# the kit's technology LEF carries no antenna rule, and check_antennas then spent over half an hour on
+# the global routes finding nothing, so it runs only where a layer has a rule
+proc antenna_line {name} {
+  set ruled {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} { lappend ruled [$layer getName] }
+  }
+  if {![llength $ruled]} { return [list 0 "antenna: no layer of the technology LEF has an antenna rule, nothing to check"] }
+  set nets [check_antennas -report_file $::reports/${name}_antennas.txt]
+  return [list $nets "antenna: $nets nets in violation on [join $ruled {, }] (${name}_antennas.txt)"]
+}

@@ -67,17 +67,15 @@ proc driver_of {net} {
   error "net [$net getName] has no driving cell"
 }
 
-# each SRAM gets a buffer of its own, fed from the net above its nearest leaf buffer
+# each SRAM clock pin gets a buffer of its own, fed two levels above its nearest leaf buffer and placed
+# beside that net's driver. The pins stand 40 to 75 um from any leaf buffer, and that wire alone takes
+# 45 to 60 ps at SS: fed from the leaf buffer's own input, the SRAMs were clocked at 245 to 287 ps
+# against a register mean of 234 ps, and from two levels up at 219 to 270 ps.
+set sram_buffer BUFx16f_ASAP7_75t_SL
 set macro_buffers 0
-set grouped {}
 foreach entry $macro_pins {
-  lassign $entry iterm net
-  dict lappend grouped [list [$iterm getInst] [$net getName]] $iterm
-}
-dict for {key iterms} $grouped {
-  lassign $key inst root_name
-  set root [$block findNet $root_name]
-  set box [[lindex $iterms 0] getBBox]
+  lassign $entry iterm root
+  set box [$iterm getBBox]
   set nearest ""
   set best 1e30
   foreach leaf [leaf_nets $root] {
@@ -88,22 +86,23 @@ dict for {key iterms} $grouped {
       set nearest $leaf
     }
   }
-  if {$nearest eq ""} { error "no leaf of the $root_name tree for [$inst getName]" }
-  set leaf_buffer [[driver_of $nearest] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $parent
-    lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$nearest eq ""} { error "no leaf of the [$root getName] tree for $name" }
+  set feed $nearest
+  foreach level {1 2} {
+    set driver [[driver_of $feed] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getBTerms]]} break
+    set feed $input
   }
-  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [$parent getName] -load_pins $pins \
-    -location $location -buffer_name clkbuf_sram_$macro_buffers
+  $iterm connect $feed
+  lassign [[[driver_of $feed] getInst] getLocation] x y
+  insert_buffer -buffer_cell $sram_buffer -net [$feed getName] -load_pins [sta::find_pin $name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_sram_$macro_buffers
   incr macro_buffers
 }
-puts "SRAM clock buffers: $macro_buffers for [llength $macro_pins] pins"
-apply_padding
-detailed_placement
+legalize cts
 
 # timing with the built tree; port budgets now count from the registers' mean arrival
 estimate_parasitics -placement
@@ -116,18 +115,17 @@ set setup_iterations 1500
 set hold_margin 10
 repair_timing -setup -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-apply_padding
-# the default reach of 500 sites left ten ingress flops unplaced in the channel beside the descriptor queue
-detailed_placement -max_displacement {3000 600}
-if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
+set repaired_timing [timing_lines]
+legalize cts
 
 global_connect
 estimate_parasitics -placement
 write_stage_report cts [list \
   "timing after the tree, before repair" $tree_timing \
   "clock arrival after the tree, before repair (ps)" $tree_clocks \
-  "timing after repair (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" [timing_lines] \
+  "timing after repair, before legalization (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" $repaired_timing \
+  "timing after repair and legalization" [timing_lines] \
   "clock arrival after repair (ps)" [clock_lines] \
-  "tree" [list "SRAM clock pins hung on the register tree: [llength $macro_pins], by $macro_buffers buffers" [slvt_line $block]]]
+  "tree" [list "SRAM clock pins hung on the register tree: $macro_buffers, each by a buffer of its own" [slvt_line $block]]]
 
 stage_done cts

@@ -13,8 +13,9 @@ detailed_route -output_drc $reports/detail_route_drc.rpt \
   -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
 set route_seconds [expr {[clock seconds] - $route_start}]
 set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $reports/detail_route_antennas.txt]
 stage_done detail_route
+
+lassign [antenna_line detail_route] antenna_nets antenna
 
 lassign [trunk_layer_misses $block wires {clk_core clk_fabric}] trunk_nets leaf_nets trunk_misses
 set grid_misses [grid_layer_misses $block wires]
@@ -29,7 +30,7 @@ write_stage_report detail_route [list \
   "routing" [list \
     "router violations: $violations (detail_route_drc.rpt)" \
     "detailed route time: $route_seconds s" \
-    "nets with antenna violations: $antenna_nets"] \
+    $antenna] \
   "layer rules on the wires (detail_route_layers.txt)" [list \
     "clock trunk nets: $trunk_nets, leaf nets: $leaf_nets" \
     "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \

@@ -48,10 +48,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-apply_padding
-detailed_placement
+legalize eco
 foreach inst $locked { $inst setPlacementStatus PLACED }
-if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
 global_connect
 
 # nets whose pins changed or moved lose their wires and are routed again

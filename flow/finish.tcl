@@ -41,7 +41,7 @@ set misses [concat $trunk_misses $grid_misses $reserved_misses]
 set file [open $reports/finish_layers.txt w]
 foreach miss $misses { puts $file $miss }
 close $file
-set antenna_nets [check_antennas -report_file $reports/finish_antennas.txt]
+lassign [antenna_line finish] antenna_nets antenna
 
 extract_to $build/final.spef
 read_built_constraints
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 write_stage_report finish [list \
   "layout" [list \
     "filler cells: $fillers" \
-    "nets with antenna violations: $antenna_nets" \
+    $antenna \
     "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7" \
@@ -60,7 +60,8 @@ write_stage_report finish [list \
   "timing with extracted parasitics" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
 
+# layer misses and antenna nets do not stop the stage: the GDS and views are still written, so that the
+# sign-off run sees the layout as it is, and the project's rule check (make check-rules) fails on them
 if {[llength $misses] || $antenna_nets} {
-  file delete $build/final.gds
-  error "[llength $misses] layer rule misses (finish_layers.txt) and $antenna_nets antenna nets"
+  puts "finish: [llength $misses] layer rule misses (finish_layers.txt) and $antenna_nets antenna nets, left to the rule check"
 }

@@ -7,6 +7,9 @@ load_corners $corners
 set_wire_models
 bar_cells
 
+# the router takes its clock nets from the timing graph, so the constraints come first: without them it found
+# no clock net and held no tree trunk to M5-M7
+read_built_constraints
 set_route_layers
 set congestion $reports/global_route_congestion.rpt
 proc route_globally {args} {
@@ -23,12 +26,10 @@ foreach line [split $route_log \n] {
 
 # electrical and timing repair with global-route parasitics, each followed by legalization and an incremental route
 estimate_parasitics -global_routing
-read_built_constraints
 set routed_timing [timing_lines]
 repair_design
 global_route -start_incremental
-apply_padding
-detailed_placement
+legalize global_route
 route_globally -end_incremental
 
 estimate_parasitics -global_routing
@@ -37,15 +38,15 @@ set hold_margin 10
 repair_timing -setup -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
-apply_padding
-detailed_placement
+legalize global_route
 set overflow [route_globally -end_incremental]
-if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
 global_connect
 
-# the kit's LEFs carry no antenna rules and no diode cell, so check_antennas must find nothing and there is nothing to repair
-set antenna_nets [check_antennas -report_file $reports/global_route_antennas.txt]
+write_guides $build/global_route.guide
+stage_done global_route
 
+# the kit has no diode cell, so antennas are checked, not repaired
+lassign [antenna_line global_route] antenna_nets antenna
 estimate_parasitics -global_routing
 lassign [trunk_layer_misses $block guides {clk_core clk_fabric}] trunk_nets leaf_nets trunk_misses
 set grid_misses [grid_layer_misses $block guides]
@@ -58,7 +59,7 @@ write_stage_report global_route [list \
   "routing" [list \
     "overflow after the first route: $first_overflow tracks" \
     "overflow after repair: $overflow tracks (congestion report in global_route_congestion.rpt)" \
-    "nets with antenna violations: $antenna_nets" \
+    $antenna \
     [slvt_line $block] \
     {*}$resources] \
   "layer rules on the guides" [list \
@@ -69,9 +70,7 @@ write_stage_report global_route [list \
   "timing after repair (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
 
-write_guides $build/global_route.guide
 if {$overflow > 0 || [llength $misses] || $antenna_nets > 0} {
-  write_db $build/global_route_failed.odb
+  file rename -force $build/global_route.odb $build/global_route_failed.odb
   error "global routing left $overflow tracks of overflow, [llength $misses] layer misses and $antenna_nets antenna nets"
 }
-stage_done global_route

@@ -37,7 +37,7 @@ check-clocks: finish
 	if [ -n "$$failed" ]; then echo "clock check failed at$$failed"; exit 1; fi
 
 # a flop moved onto the clock port's net must fail skew, named as the earliest sink, and a corner
-# without Liberty must fail as such
+# without Liberty must fail as such; the link only gives that run a report of its own
 check-clocks-selftest: cts
 	CHECK_DB=$(TREE_DB) BAD_DB=$(FLOW_BUILD)/clocks_bad.odb $(CHECK_OPENROAD) flow/check/bad_clocks.tcl
 	@if CHECK_DB=$(FLOW_BUILD)/clocks_bad.odb CHECK_CORNER=SS $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_bad_check.txt; then \
@@ -47,7 +47,8 @@ check-clocks-selftest: cts
 	fi
 	@grep '^MISS skew clk_fabric' $(FLOW_BUILD)/reports/clocks_bad_check.txt
 	@mkdir -p $(FLOW_BUILD)/no_lib
-	@if CHECK_DB=$(TREE_DB) CHECK_CORNER=SS CHECK_LIB_DIR=$(FLOW_BUILD)/no_lib $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; then \
+	@ln -sf $(abspath $(TREE_DB)) $(FLOW_BUILD)/clocks_no_lib.odb
+	@if CHECK_DB=$(FLOW_BUILD)/clocks_no_lib.odb CHECK_CORNER=SS CHECK_LIB_DIR=$(FLOW_BUILD)/no_lib $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; then \
 	  cat $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; echo "clock check passed without Liberty"; exit 1; \
 	elif ! grep -q '^MISS liberty: 0 cell libraries' $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; then \
 	  cat $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; echo "clock check failed without Liberty, but not on the Liberty"; exit 1; \

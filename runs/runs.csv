@@ -8,3 +8,4 @@ trial-2d,2026-12-24,650dbb3,8,detailed placement with timing repair,81577,-65.1,
 trial-2e,2026-12-24,daad15c RTL with flow 650dbb3,8,detailed placement with timing repair,86643,-43.9,-0.13,-8.0,621,not run,11351,runs/trial-2-placement.rst
 cts-1,2026-12-24,daad15c RTL with the clock-tree script before commit,8,clock tree (failed in legalization after repair),86643,-9.5 before legalization,-0.04,+10.0 after repair,not run,not run,not recorded,runs/cts-1.rst
 cts-2,2026-12-24,daad15c RTL with flow/cts.tcl of this commit,8,clock tree with setup and hold repair,86643,-10.0,-0.02,+5.2 at FF,not run,not run,not recorded,runs/cts-1.rst
+cts-3,2026-12-24,daad15c RTL with flow/cts.tcl of the commit adding runs/cts-3.rst,8,clock tree with setup and hold repair,86643,-271.1 after legalization (-7.2 before hold repair),-4.30,+8.0 at FF,not run,not run,not recorded,runs/cts-3.rst

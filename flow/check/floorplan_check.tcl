@@ -26,6 +26,8 @@ item aspect [expr {abs($aspect - 1.6) <= 0.032}] [format "core %.2f x %.2f um, %
 item long_side [expr {$core_width > $core_height}] "long side west to east"
 
 set cell_area 0.0
+set added_area 0.0
+set added_cells 0
 set macro_area 0.0
 set scan_flops 0
 set plain_flops 0
@@ -41,12 +43,21 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE"} continue
   set name [$master getName]
   if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
-  set cell_area [expr {$cell_area + $area}]
+  # the planned 52% counts the synthesized cells with scan; the cells that placement repair, the clock
+  # trees and hold repair add are counted apart, so that the item holds at every stage
+  if {[regexp {^(clkbuf|clkload|clone|rebuffer|load_slew|wire|hold|split|input|output|delay)} [$inst getName]]} {
+    set added_area [expr {$added_area + $area}]
+    incr added_cells
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {[string match SDF* $name]} { incr scan_flops }
   if {[string match DFF* $name]} { incr plain_flops }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-item utilization [expr {abs($utilization - 52.0) <= 2.0}] [format "cells and macros fill %.1f%% of the core (52%% planned)" $utilization]
+set added [expr {100.0 * $added_area / ($core_width * $core_height)}]
+item utilization [expr {abs($utilization - 52.0) <= 2.0}] \
+  [format "synthesized cells and macros fill %.1f%% of the core (52%% planned); %d cells added by the flow take %.1f%% more" $utilization $added_cells $added]
 
 # macros: ten, mirrored only, halos, north row and south pair
 item macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
@@ -183,7 +194,8 @@ foreach getter {getMinRoutingLayer getMaxRoutingLayer getMinLayerForClock getMax
   set layer [$tech findRoutingLayer $level]
   lappend layers [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
 }
-item routing_layers [expr {$layers eq {M2 M7 M4 M7}}] "signals [lindex $layers 0] to [lindex $layers 1], clocks [lindex $layers 2] to [lindex $layers 3], M8 and M9 left to the grid"
+# the floorplan gives clocks M4 to M7 for the placement estimates; the routing stages narrow them to M5 to M7
+item routing_layers [expr {[lrange $layers 0 1] eq {M2 M7} && [lindex $layers 2] in {M4 M5} && [lindex $layers 3] eq "M7"}] "signals [lindex $layers 0] to [lindex $layers 1], clocks [lindex $layers 2] to [lindex $layers 3], M8 and M9 left to the grid"
 
 # scan flops
 item scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
@@ -211,7 +223,7 @@ proc first_stage {inst} {
     foreach bterm [$net getBTerms] { return [expr {[$bterm getName] in {rst_core_n rst_fabric_n}}] }
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
@@ -219,7 +231,8 @@ proc first_stage {inst} {
   }
   return 0
 }
-# next element of a chain: the scan flop whose SI the net reaches, through buffers and inverters, or a scan_out port
+# next element of a chain: the scan flop whose SI the net reaches, through buffers, inverters and hold
+# repair's delay cells, or a scan_out port
 proc follow {net} {
   set nets [list $net]
   set found {}
@@ -234,7 +247,7 @@ proc follow {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
