@@ -78,9 +78,11 @@ set leaf_even [find_macro fakeram7_256x32 {u_leaf_queue\..*even\.}]
 set leaf_odd [find_macro fakeram7_256x32 {u_leaf_queue\..*odd\.}]
 
 # north row, west to east: queue, job table across the spine channel, stack pairs; pins face the channels
-# the ingress channel holds the ingress registers, the descriptor queue's pins and their hold buffers: at
-# 10 um the clock-tree stage's legalization threw the ingress decode 37 um out of it (-271 ps at SS)
-set job_gap 20.0
+# the ingress channel holds the ingress registers, the descriptor queue's pins and their hold buffers. At
+# 10 um the clock-tree stage's legalization threw the ingress decode 37 um out of it (-271 ps at SS), which
+# global-route repair then mends; at 20 um the placement came out 72 ps worse in the traversal unit
+# (runs/trial-2f.rst), so the channel stays at 10 um
+set job_gap 10.0
 # the job-table pins, about a thousand, leave through the spine channel, which 15 um left congested
 set spine_channel 24.0
 set stack_gap 8.0

@@ -9,3 +9,4 @@ trial-2e,2026-12-24,daad15c RTL with flow 650dbb3,8,detailed placement with timi
 cts-1,2026-12-24,daad15c RTL with the clock-tree script before commit,8,clock tree (failed in legalization after repair),86643,-9.5 before legalization,-0.04,+10.0 after repair,not run,not run,not recorded,runs/cts-1.rst
 cts-2,2026-12-24,daad15c RTL with flow/cts.tcl of this commit,8,clock tree with setup and hold repair,86643,-10.0,-0.02,+5.2 at FF,not run,not run,not recorded,runs/cts-1.rst
 cts-3,2026-12-24,daad15c RTL with flow/cts.tcl of the commit adding runs/cts-3.rst,8,clock tree with setup and hold repair,86643,-271.1 after legalization (-7.2 before hold repair),-4.30,+8.0 at FF,not run,not run,not recorded,runs/cts-3.rst
+trial-2f,2026-12-24,daad15c RTL with flow eec7793 (ingress channel 20 um),8,clock tree with setup and hold repair,86643,-116.4 after detailed placement; -99.1 after the tree,-17.4 after placement,+4.7 at FF after the tree,not run,not run,not recorded,runs/trial-2f.rst
