@@ -7,10 +7,13 @@ if {![grt::have_routes]} { error "global_route.odb holds no global routes" }
 load_corners $corners
 set_wire_models
 
+# the router takes its layers from set_routing_layers (its own -top_routing_layer is refused, DRT-0510)
+set_route_layers
+
 # a nonzero count of violations does not stop the stage; later checks read it from the report
 set route_start [clock seconds]
 detailed_route -output_drc $reports/detail_route_drc.rpt \
-  -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 set route_seconds [expr {[clock seconds] - $route_start}]
 set violations [drt::detailed_route_num_drvs]
 stage_done detail_route

@@ -74,7 +74,7 @@ foreach net [$block getNets] {
   if {$touched} { incr rerouted }
 }
 global_route -end_incremental -allow_congestion -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 stage_done eco
 
