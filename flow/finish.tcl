@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 load_corners $corners
 set_wire_models
 
-# fillers only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fillers only: decap cells placed after routing can break spacing to the wires. The placer fills each
+# gap by the implant of its neighbours, so both flavours are offered (with L alone: DPL-0050, no fillers for SLVTN)
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 if {[catch { check_placement -verbose } message]} { error "illegal placement: $message" }
 set floating [floating_supply_pins $block]
