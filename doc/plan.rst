@@ -188,4 +188,8 @@ Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fif
 Clock trees
 -----------
 
-``clk_core`` enters at the north edge above the spine channel and is built as one tree whose nets above the leaves route on M5 to M7. The SRAM clock pins join the register tree rather than a tree of their own, so that the macros are clocked with their registers. ``clk_fabric`` enters at the west edge and serves the two pass-through columns. Skew must stay within 80 ps and insertion delay at most 350 ps at every corner. The trees are not built yet.
+``clk_core`` enters at the north edge above the spine channel and is built as one tree whose nets above the leaves route on M5 to M7. The SRAM clock pins join the register tree rather than a tree of their own, so that the macros are clocked with their registers. ``clk_fabric`` enters at the west edge and serves the two pass-through columns. Skew must stay within 80 ps and insertion delay at most 350 ps at every corner.
+
+The trees are built by the clock-tree stage (flow/cts.tcl). The builder runs with the SRAM clock pins disconnected, since it would otherwise give the macros a tree of their own, clocked well before the registers; each SRAM clock pin then gets a buffer of its own, fed two levels above its nearest leaf buffer and placed beside that net's driver. Hung directly on the net above the nearest leaf buffer, the stack banks were clocked 30 to 50 ps after the latest register, because their pins stand 40 to 75 um from any leaf buffer (runs/cts-3.rst). On trial 2's placement the stage reads a ``clk_core`` arrival spread of 60.6 ps at SS, 56.4 at TT and 54.2 at FF, with insertion at most 270.0 ps, and a ``clk_fabric`` spread of about 20 ps (stage report, placement parasitics).
+
+The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address and write enable are selected combinationally from the ingress beat decode, so its pins are the worst case: in the first routing pass they ended at -625.7 ps at SS after hold repair and legalization (runs/route-1.rst). Registering those inputs is the RTL change that this calls for.

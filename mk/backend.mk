@@ -41,3 +41,8 @@ $(addprefix views-,$(VIEW_CORNERS)): views-%: views-layout
 # the route checks must name every fault planted in memory in the globally routed database
 route-checks-selftest: global_route
 	$(OPENROAD) flow/route_checks_selftest.tcl
+
+# picture of the routed layout's wires, M2 to M7, from the GDS
+.PHONY: layout-picture
+layout-picture: finish
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/layout.png
