@@ -19,6 +19,18 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["out_data[32]", "out_data[33]", "out_data[34]", "out_data[35]", "out_data[36]", "out_data[37]",
+         "out_data[38]", "out_data[39]", "out_data[56]", "out_data[57]", "out_data[58]", "out_data[59]",
+         "out_data[60]"]
+reason = "output beat bits 60:56 and 39:32 are 0 in every beat format of the interface specification (output stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[120]", "in_data[121]"]
+reason = "input beat bits 121:120 are reserved in every packet format of the interface specification (input stream) and are ignored"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
