@@ -1,6 +1,7 @@
 module descriptor_queue (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         write_valid,
   input  logic         write_word,
@@ -21,6 +22,10 @@ module descriptor_queue (
   logic [4:0] head_q;
   logic [5:0] count_q;
   logic [5:0] count_next;
+  logic       write_clk;
+  logic       write_pending_q;
+  logic [5:0] write_address_q;
+  logic [255:0] write_data_q;
 
   // packet pointers
   always_comb begin
@@ -49,14 +54,36 @@ module descriptor_queue (
   assign nearly_full_next = count_next >= 6'd31;
   assign not_empty = count_q != 6'd0;
 
-  // ingress writes win, setup reads in a free cycle
-  assign read_grant = read_request && !write_valid;
+  // the macro's write port is registered, since its data pins sit across the floorplan from ingress.
+  // A committed word reaches the macro one cycle after the count rises, and that cycle the pending
+  // write holds the port, so a read never overtakes it.
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_pending_q <= 1'b0;
+    else
+      write_pending_q <= write_valid;
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address_q <= {tail_q, write_word};
+    write_data_q <= write_data;
+  end
+
+  // pending writes win, setup reads in a free cycle
+  assign read_grant = read_request && !write_pending_q;
 
   desc_ram u_ram (
     .clk           (clk),
-    .write_request (write_valid),
-    .write_address ({tail_q, write_word}),
-    .write_data    (write_data),
+    .write_request (write_pending_q),
+    .write_address (write_address_q),
+    .write_data    (write_data_q),
     .read_request  (read_grant),
     .read_address  ({head_q, read_word}),
     .read_data     (read_data)

@@ -141,6 +141,7 @@ module voxelizer #(
   descriptor_queue u_desc_queue (
     .clk              (clk_core),
     .reset            (reset),
+    .scan_en          (scan_en),
     .write_valid      (queue_write_valid),
     .write_word       (queue_write_word),
     .write_data       (queue_write_data),
