@@ -25,7 +25,7 @@ module descriptor_queue (
   logic       write_clk;
   logic       write_pending_q;
   logic [5:0] write_address_q;
-  logic [255:0] write_data_q;
+  logic [161:0] write_data_q;
 
   // packet pointers
   always_comb begin
@@ -55,6 +55,7 @@ module descriptor_queue (
   assign not_empty = count_q != 6'd0;
 
   // the macro's write port is registered, since its data pins sit across the floorplan from ingress.
+  // Ingress never sets the word's bits above 161, so they stay unregistered at 0.
   // A committed word reaches the macro one cycle after the count rises, and that cycle the pending
   // write holds the port, so a read never overtakes it.
   always_ff @(posedge clk) begin
@@ -73,7 +74,7 @@ module descriptor_queue (
 
   always_ff @(posedge write_clk) begin
     write_address_q <= {tail_q, write_word};
-    write_data_q <= write_data;
+    write_data_q <= write_data[161:0];
   end
 
   // pending writes win, setup reads in a free cycle
@@ -83,7 +84,7 @@ module descriptor_queue (
     .clk           (clk),
     .write_request (write_pending_q),
     .write_address (write_address_q),
-    .write_data    (write_data_q),
+    .write_data    ({94'd0, write_data_q}),
     .read_request  (read_grant),
     .read_address  ({head_q, read_word}),
     .read_data     (read_data)
