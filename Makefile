@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
-FLOW_THREADS := 8
+FLOW_THREADS := 12
 FLOW_SLVT_SHARE := 0.32
 export FLOW_BUILD DESIGN_JSON FLOW_THREADS FLOW_SLVT_SHARE
 
@@ -42,7 +42,7 @@ stitch: global_place
 	  $(OPENROAD) flow/stitch.tcl
 
 detail_place: stitch
-	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl $(COMMON)" \
+	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl flow/backend.tcl $(COMMON)" \
 	  $(OPENROAD) flow/detail_place.tcl
 
 congestion: detail_place

@@ -5,11 +5,17 @@ set func_sdc [file normalize $flow_dir/../constraints/func.sdc]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 set corners {SS TT FF}
 
-# the platform bars every xp cell; its HB delay cells are let through, since hold repair after the tree
-# then took 4,200 cells against 10,700 buffers, which no longer legalized
+# the platform bars every xp cell. Its HB delay cells are let through for hold repair alone, since hold
+# repair after the tree then took 4,200 cells against 10,700 buffers, which no longer legalized; left on
+# for setup and slew repair, they were chosen as wire buffers and drove 42 fF against a limit of 23.
 proc bar_cells {} {
   set_dont_use $::dont_use
+}
+
+proc repair_hold {margin} {
   unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use [get_lib_cells */HB*]
 }
 
 # synthesis copied the slow libraries only; the others are unpacked beside them, one folder a corner
@@ -63,9 +69,10 @@ proc set_route_layers {} {
 }
 
 # the port budgets count from the registers' mean clock arrival once the tree is built
-proc read_built_constraints {} {
+proc read_built_constraints {{scan_enable free}} {
   set ::clock_tree_built 1
   read_constraints $::func_sdc
+  if {$scan_enable eq "free"} { free_scan_enable }
   set_propagated_clock [all_clocks]
 }
 

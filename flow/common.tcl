@@ -33,10 +33,17 @@ proc read_constraints {path} {
   if {$failed} { error $message }
 }
 
+# the flow leaves the scan enable free, so that its net is buffered like any other and shift paths
+# get hold repair; with the functional case analysis, repair skipped it and its 11,500 loads saw 400 ps
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 proc load_timing {} {
   global flow_dir platform
   read_libraries
   read_constraints $flow_dir/../constraints/func.sdc
+  free_scan_enable
   source $platform/setRC.tcl
 }
 

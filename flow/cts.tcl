@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 load_corners $corners
 read_constraints $func_sdc
+free_scan_enable
 set_wire_models
 bar_cells
 
@@ -67,10 +68,12 @@ proc driver_of {net} {
   error "net [$net getName] has no driving cell"
 }
 
-# each SRAM clock pin gets a buffer of its own, fed two levels above its nearest leaf buffer and placed
-# beside that net's driver. The pins stand 40 to 75 um from any leaf buffer, and that wire alone takes
-# 45 to 60 ps at SS: fed from the leaf buffer's own input, the SRAMs were clocked at 245 to 287 ps
-# against a register mean of 234 ps, and from two levels up at 219 to 270 ps.
+# each SRAM clock pin gets a buffer of its own, fed two levels above its nearest leaf buffer. The pins
+# stand 40 to 75 um from any leaf buffer, and that wire alone takes 45 to 60 ps at SS: fed from the leaf
+# buffer's own input, the SRAMs were clocked at 245 to 287 ps against a register mean of 234 ps, and
+# from two levels up at 219 to 270 ps. The buffer stands at the pin, so that the long wire is the feed's
+# on M5 to M7; placed beside the feed's driver, it drove 43 um of leaf wire and 25 fF of pin, and the
+# pins' slew reached 60 to 78 ps at TT.
 set sram_buffer BUFx16f_ASAP7_75t_SL
 set macro_buffers 0
 foreach entry $macro_pins {
@@ -97,9 +100,8 @@ foreach entry $macro_pins {
     set feed $input
   }
   $iterm connect $feed
-  lassign [[[driver_of $feed] getInst] getLocation] x y
   insert_buffer -buffer_cell $sram_buffer -net [$feed getName] -load_pins [sta::find_pin $name] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_sram_$macro_buffers
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] -buffer_name clkbuf_sram_$macro_buffers
   incr macro_buffers
 }
 legalize cts
@@ -114,7 +116,7 @@ set tree_clocks [clock_lines]
 set setup_iterations 1500
 set hold_margin 10
 repair_timing -setup -max_iterations $setup_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
 set repaired_timing [timing_lines]
 legalize cts
 

@@ -1,8 +1,12 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
 
 read_db $build/stitch.odb
 set block [ord::get_db_block]
 load_timing
+bar_cells
+
+# a buffer at every data port, so that the ports see one known cell
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names
 estimate_parasitics -placement

@@ -34,7 +34,7 @@ repair_design
 set setup_iterations 300
 set hold_margin 10
 repair_timing -setup -max_iterations $setup_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
 
 # only new and resized cells may move while they are legalized
 set changed {}

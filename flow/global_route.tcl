@@ -36,7 +36,7 @@ estimate_parasitics -global_routing
 set setup_iterations 500
 set hold_margin 10
 repair_timing -setup -max_iterations $setup_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
 global_route -start_incremental
 legalize global_route
 set overflow [route_globally -end_incremental]
