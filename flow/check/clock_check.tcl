@@ -70,7 +70,13 @@ foreach net [$block getNets] {
   if {$routed} break
 }
 if {$routed} {
+  # timing reads extracted parasitics only through SPEF; without the round trip it took pin loads alone
+  # and gave 84 ps of insertion for the 230 um clk_fabric tree, against 200 to 250 ps from sign-off
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $reports/[file rootname [file tail $db_path]]_clocks_$corner.spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routed wires"
 } elseif {$guided} {
   estimate_parasitics -global_routing
