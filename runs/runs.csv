@@ -11,3 +11,6 @@ cts-2,2026-12-24,daad15c RTL with flow/cts.tcl of this commit,8,clock tree with 
 cts-3,2026-12-24,daad15c RTL with flow/cts.tcl of the commit adding runs/cts-3.rst,8,clock tree with setup and hold repair,86643,-271.1 after legalization (-7.2 before hold repair),-4.30,+8.0 at FF,not run,not run,not recorded,runs/cts-3.rst
 trial-2f,2026-12-24,daad15c RTL with flow eec7793 (ingress channel 20 um),8,clock tree with setup and hold repair,86643,-116.4 after detailed placement; -99.1 after the tree,-17.4 after placement,+4.7 at FF after the tree,not run,not run,not recorded,runs/trial-2f.rst
 route-1,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,7 (global route) and 8,global route with repair,86643,-625.7 at SS with global-route parasitics (-55.7 before hold repair),-13.46,+16.8 SS / -4.0 FF,0,not run,not recorded,runs/route-1.rst
+route-1-dr,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,8,detailed route,86643,-677.6 at SS extracted,-15.39,-4.2 SS / -1.0 FF,0,0 router violations,not recorded,runs/route-1.rst
+route-1-eco,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,8,ECO stage and finish (GDS),86643,-1057.7 at SS extracted (worse than before the stage),-30.68,-7.8 at FF,0,0 router violations,not recorded,runs/route-1.rst
+route-1-signoff,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,8,sign-off in both modes: SIGNOFF FAIL (structure ir slack clocks electrical),86657,-1057.7 at SS,-30.55,-7.8 at FF,0,drc and lvs pass,12417,runs/route-1.rst and runs/route-1-signoff.txt
