@@ -174,11 +174,29 @@ Clocks and resets
 Floorplan
 =========
 
-The block is a rectangle at 1.6:1 with the long side west to east. The core is sized so that the synthesized cells with scan flops plus the macros fill 52% of it. The placed design of trial 2 (fifth run) has 11,351 um2 of cells and 6,775 um2 of macros, which gives a core of 236.1 by 147.7 um inside a die of 238.3 by 149.9 um. The outline is fixed at RTL freeze, which has not been declared.
+The block is a rectangle at 1.6:1 with the long side west to east. The core is sized so that the synthesized cells with scan flops plus the macros fill 52% of it. The outline is fixed by the frozen RTL (commit 4e46df5): 86,993 cells after scan with 11,420.8 um2 of area and 6,775.0 um2 of macros give the core and die below (floorplan stage of the second routing pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 236.628
+     - 147.960
+     - 35,011.5
+   * - die
+     - 238.788
+     - 150.120
+     - 35,846.9
+
+The core's aspect ratio is 1.599:1 and its utilization 52.0%. The margin between die and core is 1.08 um on each side.
 
 Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 10 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 199.6 um wide with its channels. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Tap cells stand every 25 um.
 
-The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. The lane stripes of the architecture are not fenced: flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to trace a lane's logic.
+The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is held in a region of 8 by 4.3 um near its far loads. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands between the two pass-through columns, below the north row. The lane stripes of the architecture are not fenced: flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to trace a lane's logic.
 
 Routing and power
 -----------------
@@ -190,6 +208,6 @@ Clock trees
 
 ``clk_core`` enters at the north edge above the spine channel and is built as one tree whose nets above the leaves route on M5 to M7. The SRAM clock pins join the register tree rather than a tree of their own, so that the macros are clocked with their registers. ``clk_fabric`` enters at the west edge and serves the two pass-through columns. Skew must stay within 80 ps and insertion delay at most 350 ps at every corner.
 
-The trees are built by the clock-tree stage (flow/cts.tcl). The builder runs with the SRAM clock pins disconnected, since it would otherwise give the macros a tree of their own, clocked well before the registers; each SRAM clock pin then gets a buffer of its own, fed two levels above its nearest leaf buffer and placed beside that net's driver. Hung directly on the net above the nearest leaf buffer, the stack banks were clocked 30 to 50 ps after the latest register, because their pins stand 40 to 75 um from any leaf buffer (runs/cts-3.rst). On trial 2's placement the stage reads a ``clk_core`` arrival spread of 60.6 ps at SS, 56.4 at TT and 54.2 at FF, with insertion at most 270.0 ps, and a ``clk_fabric`` spread of about 20 ps (stage report, placement parasitics).
+The trees are built by the clock-tree stage (flow/cts.tcl). The builder runs with the SRAM clock pins disconnected, since it would otherwise give the macros a tree of their own, clocked well before the registers; each SRAM clock pin then gets a buffer of its own, fed two levels above its nearest leaf buffer and placed at the pin, so that the long wire is the feed's, on M5 to M7. Placed beside the feed's driver, the buffers drove up to 43 um of leaf wire, and six SRAM clock pins had 60 to 78 ps of slew at TT in the first routing pass. Hung directly on the net above the nearest leaf buffer, the stack banks were clocked 30 to 50 ps after the latest register, because their pins stand 40 to 75 um from any leaf buffer (runs/cts-3.rst). On trial 2's placement the stage reads a ``clk_core`` arrival spread of 60.6 ps at SS, 56.4 at TT and 54.2 at FF, with insertion at most 270.0 ps, and a ``clk_fabric`` spread of about 20 ps (stage report, placement parasitics).
 
-The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address and write enable are selected combinationally from the ingress beat decode, so its pins are the worst case: in the first routing pass they ended at -625.7 ps at SS after hold repair and legalization (runs/route-1.rst). Registering those inputs is the RTL change that this calls for.
+The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address, data and write enable were selected combinationally from the ingress beat decode, so its pins were the worst case: in the first routing pass they ended at -625.7 ps at SS after global routing and -1,057.7 ps at sign-off (runs/route-1.rst). The queue therefore registers the macro's write port. A write reaches the macro one cycle after ingress decodes it, and a pending write holds the port for that cycle, so a read never overtakes a committed word.

@@ -2,44 +2,51 @@
 
 Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator. For each job, one oriented bounding box that covers a robot link over a trajectory segment, it walks an octree of the workspace depth-first in Z-order and returns every leaf that the box may overlap, as records of a 24-bit Morton key and an 8-bit leaf mask. Jobs arrive on a 128-bit valid/ready stream and records leave on a 64-bit stream. A 272-bit map-update bus passes through on its own clock. The block is one flat level, `voxelizer`, for ASAP7 at 1.1 GHz with ten SRAM macros, and the chip carries four copies.
 
-![Placement of trial 2](doc/images/trial-2-placement.png)
+![Routed layout of the first pass](doc/images/route-1-layout.png)
 
-Detailed placement of trial 2, fifth run (commit daad15c): the eight front macros in the north row, the leaf-queue pair on the south edge, the traversal unit in pink, job setup in orange, ingress, the descriptor queue, configuration registers and slot ring in green, egress and the leaf queue in purple, the pass-through in black and the few lane-named registers in their lane's colour. Drawn by flow/draw.py.
+Routed layout of the first pass (RTL daad15c), routing layers M2 to M7 from the GDS: the eight front macros under the north row's wires, the leaf-queue pair on the south edge, and the cells in the middle band. Drawn by flow/layout_picture.py.
 
 ## Status
 
-The block is not signed off. The full-size RTL, the reference model and the self-checking bench are complete, and sign-off's function checks (lock, design, bench, coverage, mutants) pass. The flow runs through synthesis, scan swap, floorplan, power grid, global placement, scan stitching (16 chains), detailed placement with electrical and timing repair, a global-routing congestion estimate and the clock trees. The trial netlist's timing target is met: the worst setup slack after detailed placement is -43.9 ps at SS against -45 ps (runs/trial-2-placement.rst). The scan shift simulation and the four-state reset simulation are written and run in CI.
+The block is not signed off. The first pass has run the whole flow to GDS: synthesis, scan (16 chains), floorplan, power grid, placement, clock trees, global and detailed routing, the ECO stage, fill, GDS and the hand-off views. The sign-off command ran on it in both modes and ended `SIGNOFF FAIL`, with 23 checks passing, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, bench, coverage and mutants, and structure, ir, slack, clocks and electrical failing (runs/route-1.rst, excerpt in runs/route-1-signoff.txt). Every miss stands in signoff/pending with its figure.
+
+RTL freeze is declared at commit 4e46df5. The two RTL changes that the routed pass called for are in it: the descriptor queue registers its macro's write port, since 135 of the 222 failing endpoints at SS were that macro's pins, and it registers only the 162 bits that ingress sets. The outline follows from the frozen design (doc/plan.rst, Floorplan): a core of 236.628 by 147.960 um (1.599:1, 35,011.5 um2) in a die of 238.788 by 150.120 um (35,846.9 um2), with 86,993 cells after scan and ten macros at 52.0%. From here an RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Routing, the ECO stage, GDS, the hand-off views and the full sign-off run in both modes are not built. The scripts of these stages (flow/cts.tcl to flow/views.tcl, mk/backend.mk) and of the project's checks of the routed design (flow/check/rules.tcl, clock_check.tcl, vt_mix.tcl, mk/checks.mk) are in the repository but have not been run end to end. The clock-tree stage has run on this placement: after repair, setup is -10.0 ps at SS and hold is met at SS, TT and FF (+5.2 ps at FF), with a `clk_core` insertion delay of at most 298.3 ps and an arrival spread of 88.9 ps at SS, over the 80 ps skew limit (runs/cts-1.rst, stage figures on estimated parasitics). `make signoff` therefore cannot pass yet.
-- The clock tree's `clk_core` arrival spread is 88.9 ps at SS, over the 80 ps skew limit (signoff/pending).
-- RTL freeze has not been declared, so the outline below is not yet fixed.
-- Global routing of the placed design still overflows 621 tracks, mostly at the mouth of the spine channel.
-- The lane stripes of the floorplan are not fenced (signoff/pending).
+- Setup: -1,057.7 ps at SS in the first pass, 222 endpoints. The frozen RTL and the flow changes of commit 56b495e (scan enable buffered, port buffers, HB cells for hold repair alone, reset synchronizers near their far loads, SRAM clock buffers at their pins) are in the second pass, which has not reached sign-off.
+- Hold: -7.8 ps at FF on one frame-stack macro data pin.
+- Slew: 11,614 scan-enable pins at 400 ps, the flow having left `scan_en` under case analysis; capacitance on 7 to 8 HB1xp67 wire buffers; 13 ports without a port buffer.
+- Clock slew: 77.5 ps at TT on 42 clock pins against 60.
+- Static IR drop: 8.16% on VDD and 7.67% on VSS against 3%, worst at the frame-stack macros; the power grid is under study.
+- The project's rule check finds 72 clock shapes above the leaf level off M5 to M7.
+- The ECO stage made timing worse in the first pass (-677.6 to -1,057.7 ps at SS), through HB1xp67 cells that repair_design chose as wire buffers.
+- `make signoff` has not run from a clean checkout to its end. The first pass ran the routing stages' scripts by hand, and the second runs under make.
+- The lane stripes of the floorplan are not fenced.
 
-Figures come from the run named in each row. Trial 2's fifth run used RTL daad15c and flow 650dbb3; the function checks were run on RTL daad15c.
+Figures come from the run named in each row. The first routed pass used RTL daad15c, with the routing stages of commits 035b494 (global and detailed routing, ECO) and 79c2cd3 (finish).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, trial netlist | worst setup slack no worse than -45 ps at SS 0.63 V 100 C, with scan, 5% OCV and 25 ps uncertainty | -43.9 ps, total -0.13 ns after detailed placement with timing repair; hold -8.0 ps before hold repair | trial 2, fifth run, runs/trial-2-placement.rst |
-| core clock, routed | 1.1 GHz at SS, hold at SS and FF | not routed | |
-| node rate, sustained workload | at least 60% | 76.9% over 21,353 cycles | `signoff run --only lock,design,bench,coverage,mutants` on daad15c |
-| loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles (42 cycles from depth 3 to depth 9) | bench `+test=loop_latency` |
-| size | about 48,000 placed cells, ten SRAM macros | 86,643 synthesized cells with `LANES` = 8 (72,056 in the traversal unit), 89,303 placed with taps and repair buffers, ten macros; the planned size is corrected (doc/design_review.rst, finding 15) | trial 2, fifth run |
-| outline | 1.6:1, long side west to east, 52% | core 236.1 x 147.7 um (1.599:1), die 238.3 x 149.9 um, 52.0% at the floorplan | trial 2, fifth run, floorplan check |
-| SLVT share | at most 32% of cells | 2.9% after synthesis | trial 2, fifth run, scan stage report |
-| congestion | no overflow at global routing | 621 tracks in 406 gcells (doc/images/trial-2-congestion.png) | trial 2, fifth run |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; two scheduler survivors shown unobservable in doc/design_review.rst | `signoff run --only lock,design,bench,coverage,mutants` on daad15c |
-| scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed | 16 chains stitched, 769 flops on each clk_core chain and 273 on each clk_fabric chain, all shifted in simulation | trial 2, fifth run; `make scan-sim-stitched`, also in CI |
-| four-state reset | no control output unknown after reset | pass (Icarus, RTL) | `make four-state-sim` in CI |
-| constraints | port budgets, drivers, loads, derates, exceptions with reasons | `signoff run --early` PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing | CI, trial 1 database |
-| clock skew, insertion delay | 80 ps, 350 ps | `clk_core` spread 88.9 ps at SS (75.0 TT, 68.8 FF), insertion at most 298.3 ps; `clk_fabric` spread 19.8 ps, insertion at most 211.1 ps; skew not met at SS. The clock stage's own figures; the project's clock check has not run on this database | clock-tree run 2 on trial 2's placement, runs/cts-1.rst |
-| static IR drop | 3% per rail | not run | |
-| manufacturability rules | zero violations on the routed database | not routed; the grid stage finds no grid shape near a reserved track | |
-| DRC, LVS, antennas | as the sign-off command judges | not run | |
+| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup -1,057.7 ps at SS (TNS -30.55 ns, 222 endpoints), -581.1 at TT, -327.9 at FF; hold -7.8 ps at FF; shift mode: setup met, hold -7.8 ps at FF; out_valid -126.9 ps at SS | first routed pass, sign-off run (runs/route-1-signoff.txt) |
+| port skew | sign-off's port-skew limits | clk_core 39.0 ps at SS (limit 45.5), clk_fabric 23.9 ps (limit 50) | first routed pass, sign-off run |
+| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 71.6 ps and 297.7 ps at SS, 61.2 and 237.2 at TT; clk_fabric 54.4 and 271.4 at SS, 55.3 and 242.2 at TT | first routed pass, `make check-clocks` as of bda8652 (runs/route-1-checks.txt) |
+| clock slew | sign-off's 60 ps at TT | 77.5 ps, 42 of 11,312 clock pins over | first routed pass, sign-off run |
+| node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd |
+| loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
+| size | about 48,000 placed cells, ten SRAM macros | 86,993 cells after scan with `LANES` = 8 on the frozen RTL; 95,154 placed in the first pass with taps, tree and repair buffers; ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | second pass, floorplan stage; first pass, `make check-vt` |
+| outline | 1.6:1, long side west to east, 52% | core 236.628 x 147.960 um (1.599:1), die 238.788 x 150.120 um, 52.0% | frozen RTL 4e46df5, second pass, floorplan stage |
+| SLVT share | at most 32% of cells | 8.1% | first routed pass, `make check-vt` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; two scheduler survivors shown unobservable in doc/design_review.rst | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd; bench again on 4e46df5 |
+| scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed | all 16 shift on the routed netlist; the failure test breaks chains 5 and 14 | first routed pass, `make scan-sim`, `make scan-sim-selftest` |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the routed netlist (Icarus) | `make four-state-sim`, `make four-state-sim-netlist` on the first routed pass |
+| static IR drop | 3% per rail with the specification's macro powers | VDD 8.16% (57.1 mV), VSS 7.67% | first routed pass, sign-off run |
+| power | reported | 123.0 mW from the `+test=workload` activity | first routed pass, sign-off run (runs/signoff.csv) |
+| manufacturability rules | zero violations on the routed database | padding, reserved tracks (0 of 43,683 wire shapes, 0 of 13,398 grid shapes) and routing pass; 72 clock shapes above the leaf level off M5 to M7 | first routed pass, `make check-rules` |
+| DRC, LVS, antennas | as the sign-off command judges | DRC pass (72 of 360 windows, as the command samples), LVS pass (metal traced to pins; the kit has no LVS deck); antennas not applicable, since the kit has no antenna rules | first routed pass, sign-off run |
+| congestion | no overflow at global routing | 0 tracks; 0 router violations after detailed routing and after the ECO | first routed pass, runs/route-1.rst |
 
 ## Documents
 
@@ -68,5 +75,8 @@ It runs `signoff run signoff/voxelizer.toml --only lock,design,bench,coverage,mu
 | `make place` | the flow through detailed placement, the congestion estimate and its pictures, and the floorplan check |
 | `make scan-sim`, `make scan-sim-selftest` | the scan shift simulation of a netlist (SCAN_NETLIST) and its failure test |
 | `make four-state-sim`, `make four-state-sim-selftest` | the four-state reset simulation of the RTL and its failure test |
-| `make signoff` | the whole flow to GDS, the sign-off command and every own check; fails until the later stages exist |
+| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make views` | the back end, one stage each, and the hand-off views (GDS, LEF, Liberty for SS, TT and FF in one session each, netlist, SPEF, SDC) in build/flow/views |
+| `make check-rules`, `make check-clocks`, `make check-vt` and their `-selftest` targets | the project's checks of the routed database: manufacturability rules, clock skew and insertion delay at every corner, Vt mix |
+| `make layout-picture` | the routed layout's picture from the GDS |
+| `make signoff` | the whole flow to GDS and the views, the sign-off command in both modes and every own check; fails if any of them fails |
 | `make ci` | the CI command above |
