@@ -97,7 +97,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 signoff-early: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/global_place.odb
 
 # from a clean checkout to GDS and the views, then the sign-off command in both modes and every own check;
 # each runs even when an earlier one fails, and the target fails if any did
@@ -107,7 +107,7 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-rules check-rules-s
 signoff: finish views
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) > build/signoff/run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) > build/signoff/run.log 2>&1; \
 	tail -n 3 build/signoff/run.log; \
 	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

@@ -2,10 +2,13 @@ include = "signoff/voxelizer.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
