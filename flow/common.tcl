@@ -34,9 +34,13 @@ proc read_constraints {path} {
 }
 
 # the flow leaves the scan enable free, so that its net is buffered like any other and shift paths
-# get hold repair; with the functional case analysis, repair skipped it and its 11,500 loads saw 400 ps
+# get hold repair; with the functional case analysis, repair skipped it and its 11,500 loads saw 400 ps.
+# Its budget on each clock then reaches the other clock's registers too, where the two periods' edges
+# stand a picosecond apart; these paths exist in no mode of the chip, so the flow drops them.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
 }
 
 proc load_timing {} {

@@ -5,6 +5,39 @@ set block [ord::get_db_block]
 load_timing
 bar_cells
 
+# reset synchronizers near their far loads. The core one drives in_ready (north) and out_valid (south)
+# through an AND each, and at the north edge its wire to out_valid alone took 270 ps of a 454 ps budget,
+# so it moves 40% of the way from out_valid to in_ready, which has 90 ps more. The fabric one moves
+# between the two pass-through columns, below the north row. Held in a placement region instead, they
+# crashed the detailed placer once repair had run.
+proc pin_centre {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc move_cells {pattern x y} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved
+  }
+  if {!$moved} { error "no cell matches $pattern" }
+  puts [format "%d cells of %s moved to (%.2f, %.2f)" $moved $pattern [expr {$x / double([$::block getDbUnitsPerMicron])}] [expr {$y / double([$::block getDbUnitsPerMicron])}]]
+}
+
+lassign [pin_centre out_valid] out_x out_y
+lassign [pin_centre in_ready] in_x in_y
+move_cells {u_sync_core.*} [expr {$out_x + 0.4 * ($in_x - $out_x)}] [expr {$out_y + 0.4 * ($in_y - $out_y)}]
+set north_bottom [$block getCoreArea]
+set north_bottom [$north_bottom yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [[$block getCoreArea] yCenter]} {
+    set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+move_cells {u_sync_fabric.*} [[$block getCoreArea] xCenter] [expr {$north_bottom - 8 * [$block getDbUnitsPerMicron]}]
+
 # a buffer at every data port, so that the ports see one known cell
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 

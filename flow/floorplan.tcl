@@ -187,33 +187,6 @@ set_io_pin_constraint -pin_names [concat [ports out_*]] -region "bottom:[expr {[
 set_io_pin_constraint -pin_names {clk_fabric rst_fabric_n} -region "left:[expr {$north_bottom - 10}]-[expr {$north_bottom - 2}]"
 place_pins -hor_layers M4 -ver_layers M5
 
-# reset synchronizers near their far loads. The core one drives in_ready (north) and out_valid (south)
-# through an AND each, and at the north edge its wire to out_valid alone took 270 ps of a 454 ps budget,
-# so it sits 40% of the way from out_valid to in_ready, which has 90 ps more. The fabric one sits
-# between the two pass-through columns, below the north row.
-proc pin_centre {name} {
-  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
-}
-
-proc fence_cells {name pattern x y} {
-  set insts {}
-  foreach inst [$::block getInsts] {
-    if {[string match $pattern [$inst getName]]} { lappend insts $inst }
-  }
-  if {![llength $insts]} { error "no cell matches $pattern" }
-  set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region [um [expr {$x - 4}]] [um [expr {$y - 2.16}]] [um [expr {$x + 4}]] [um [expr {$y + 2.16}]]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts { $group addInst $inst }
-  puts $::report [format "%s: %d cells within 4 um of (%.2f, %.2f)" $name [llength $insts] $x $y]
-}
-
-lassign [pin_centre out_valid] out_x out_y
-lassign [pin_centre in_ready] in_x in_y
-fence_cells sync_core {u_sync_core.*} [expr {$out_x + 0.4 * ($in_x - $out_x)}] [expr {$out_y + 0.4 * ($in_y - $out_y)}]
-fence_cells sync_fabric {u_sync_fabric.*} [expr {($core_x1 + $core_x2) / 2}] [expr {$north_bottom - 2 * $halo - 4}]
-
 # lane stripes: four west and four east of the spine, each sized from its lane's padded cells
 set padded [padded_masters]
 set site_um [expr {$site_width * $dbu}]
