@@ -42,38 +42,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macro supply pins are M4 bars, reached by M5 straps. Over a register file the core straps left six
-# single-cut stacks to M8, which set the block's IR drop, so the small macros get straps of their own: a
-# pair every few reserved-track periods, ground one or two periods after power. The 64x256 RAMs, under most
-# of the wiring that crosses macros, keep the core straps. The RAMs on the south edge need the even pair at
-# four periods; on a tighter pattern pdngen stops their straps short of the edge M8 strap and the stacks
-# land off track.
-set macro_m5_periods [dict create fakeregfile_128x64 3 fakeram7_256x32 4]
-
-# pdngen takes the halo of an abutting macro out of a macro's grid, so the halos are set aside until the
-# grid is built
-set halos {}
-foreach inst [$block getInsts] {
-  set halo [$inst getHalo]
-  if {$halo eq "NULL"} continue
-  lappend halos [list $inst [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
-  $inst setHalo 0 0 0 0 0
-}
-
-# a grid per macro, since pdngen counts a macro grid's offset from the macro's edge; -instances takes a
-# regular expression
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list "^[regsub -all {\W} $name {\\&}]\$"]
-  add_pdn_connect -grid $name -layers {M4 M5}
-  set master [[$inst getMaster] getName]
-  if {![dict exists $macro_m5_periods $master]} continue
-  set periods [dict get $macro_m5_periods $master]
-  set offset [period_offset [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[$core xMin] / double($dbu) + $m5_offset}] $m7_period]
-  add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$periods / 2 * $m7_period - $m5_width}] -pitch [expr {$periods * $m7_period}] -offset $offset
-  add_pdn_connect -grid $name -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1
-}
+# macro supply pins are M4 bars, reached by the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
 
 # pdngen drops every M8 strap that crosses an M7 obstruction, so the reserved-track obstructions are
 # set aside while it builds the grid and restored after; the grid is then checked clear of them
@@ -85,7 +56,6 @@ foreach obstruction [$block getObstructions] {
 }
 pdngen
 foreach entry $reserved { odb::dbObstruction_create $block {*}$entry }
-foreach entry $halos { [lindex $entry 0] setHalo {*}[lrange $entry 1 end] 0 }
 
 # grid shapes on M6 and M7 keep the layer's spacing from every reserved track
 set reserved_tracks {}
