@@ -43,3 +43,5 @@ The figures below come from OpenROAD's analyze_power_grid on a pre-route databas
 Other versions were tried on the same method. Straps at four periods over every small macro, with the halos kept, read 3.49% and 3.60%, and with the halos set aside 2.77% and 2.95%. Register files at two periods read 1.96% and 2.05% but leave no vertical M5 or M7 track over the banks, where the first pass had 2.27 mm of M5 signal wire. M8 straps of 2.0 um got no M5 to M8 stacks at all from pdngen, and two-row stacks put 1,575 shapes on reserved tracks. The 256x32 RAMs at two periods, or with an uneven pair, put stacks off track at the south edge's M8 strap.
 
 The grid stage's own checks pass on the new grid: no shape within spacing of a reserved track (0 of 16,368 on M6 and M7), no unconnected supply pin, and check_power_grid on both nets. Routing and DRC over the new straps have not run yet.
+
+On the frozen floorplan (second pass, core 236.628 by 147.960 um) the same script failed its own check, ``36 grid shapes within spacing of a reserved track``, after many ``[WARNING PDN-0195] Removing 2 via(s) between M4 and M5 at (113.2050 um, ...) for VSS`` at the west edge of the south 256x32 RAM. The macro grids were taken back out (6c931bc), so the second pass runs on the first pass's grid, and the fix is open.
