@@ -41,6 +41,11 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
   set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+
+  # no mode switches scan_en at the functional clock: the functional constraints hold it at 0 and shift
+  # runs at 100 MHz, where sign-off times it. Left in, its setup failed by up to 71 ps at SE pins across
+  # the block after placement, and timing repair worked on them.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc load_timing {} {
