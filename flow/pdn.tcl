@@ -42,9 +42,75 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macro supply pins are M4 bars, reached by the M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macros -layers {M4 M5}
+# macro supply pins are M4 bars, reached by M5 straps. Over a register file the core straps left six
+# single-cut stacks to M8, which set the block's IR drop, so the small macros get straps of their own: a
+# pair every few reserved-track periods, power one or two periods after ground. The 64x256 RAMs, under most
+# of the wiring that crosses macros, keep the core straps.
+set macro_m5_periods [dict create fakeregfile_128x64 3 fakeram7_256x32 4]
+
+# pdngen takes the halo of an abutting macro out of a macro's grid, so the halos are set aside until the
+# grid is built
+set halos {}
+foreach inst [$block getInsts] {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} continue
+  lappend halos [list $inst [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  $inst setHalo 0 0 0 0 0
+}
+
+# a grid per macro, since pdngen counts a macro grid's offset from the macro's edge; -instances takes a
+# regular expression. The straps stand wholly over the supply pins, first and last, since pdngen drops the
+# M4 vias of a strap that overhangs their ends, and a reserved-track period clear of the macro's sides,
+# since it drops a strap close to an abutting macro.
+set clearance [expr {round($m7_period * $dbu)}]
+set m8_first [expr {[$core yMin] / double($dbu) + $m8_offset}]
+set m8_step [expr {$m8_pitch / 2}]
+set edge_blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list "^[regsub -all {\W} $name {\\&}]\$"]
+  add_pdn_connect -grid $name -layers {M4 M5}
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_m5_periods $master]} continue
+  set periods [dict get $macro_m5_periods $master]
+
+  set box [$inst getBBox]
+  set pins_left [$box xMin]
+  set pins_right [$box xMax]
+  set ends [list [$box yMin] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set pins [$iterm getBBox]
+    set pins_left [expr {max($pins_left, [$pins xMin])}]
+    set pins_right [expr {min($pins_right, [$pins xMax])}]
+    lappend ends [$pins yMin] [$pins yMax]
+  }
+  set left [expr {max($pins_left, [$box xMin] + $clearance) / double($dbu) + $m5_width / 2}]
+  set first [expr {$left + [period_offset $left [expr {[$core xMin] / double($dbu) + $m5_offset}] $m7_period]}]
+  set pitch [expr {$periods * $m7_period}]
+  set spacing [expr {$periods / 2 * $m7_period - $m5_width}]
+  set right [expr {min($pins_right, [$box xMax] - $clearance) / double($dbu) - $m5_width / 2}]
+  set pairs [expr {int(floor(($right - $first - $spacing - $m5_width) / $pitch)) + 1}]
+  add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing $spacing -pitch $pitch \
+    -offset [expr {$first - [$box xMin] / double($dbu)}] -number_of_straps $pairs
+  add_pdn_connect -grid $name -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -max_rows 1 -max_columns 1
+
+  # an M8 strap across an end of the macro's straps meets them over part of its width, and pdngen puts the
+  # stack in the middle of that part, off track, unless it stretches the straps over the whole M8 strap,
+  # which it does only where no core strap stands near. Such a strap takes no stacks over the macro: a V6
+  # obstruction keeps them off while the grid is built.
+  set crossed {}
+  foreach end $ends {
+    set centre [expr {$m8_first + $m8_step * round(($end / double($dbu) - $m8_first) / $m8_step)}]
+    if {abs($end / double($dbu) - $centre) < $m8_width / 2} { dict set crossed $centre 1 }
+  }
+  foreach centre [dict keys $crossed] {
+    set low [expr {round(($centre - $m8_width / 2) * $dbu)}]
+    set high [expr {round(($centre + $m8_width / 2) * $dbu)}]
+    lappend edge_blocks [list [$tech findLayer V6] [$box xMin] $low [$box xMax] $high]
+  }
+}
 
 # pdngen drops every M8 strap that crosses an M7 obstruction, so the reserved-track obstructions are
 # set aside while it builds the grid and restored after; the grid is then checked clear of them
@@ -54,8 +120,12 @@ foreach obstruction [$block getObstructions] {
   lappend reserved [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbObstruction_destroy $obstruction
 }
+set blocks {}
+foreach entry $edge_blocks { lappend blocks [odb::dbObstruction_create $block {*}$entry] }
 pdngen
+foreach obstruction $blocks { odb::dbObstruction_destroy $obstruction }
 foreach entry $reserved { odb::dbObstruction_create $block {*}$entry }
+foreach entry $halos { [lindex $entry 0] setHalo {*}[lrange $entry 1 end] 0 }
 
 # grid shapes on M6 and M7 keep the layer's spacing from every reserved track
 set reserved_tracks {}
