@@ -44,4 +44,31 @@ Other versions were tried on the same method. Straps at four periods over every 
 
 The grid stage's own checks pass on the new grid: no shape within spacing of a reserved track (0 of 16,368 on M6 and M7), no unconnected supply pin, and check_power_grid on both nets. Routing and DRC over the new straps have not run yet.
 
-On the frozen floorplan (second pass, core 236.628 by 147.960 um) the same script failed its own check, ``36 grid shapes within spacing of a reserved track``, after many ``[WARNING PDN-0195] Removing 2 via(s) between M4 and M5 at (113.2050 um, ...) for VSS`` at the west edge of the south 256x32 RAM. The macro grids were taken back out (6c931bc), so the second pass runs on the first pass's grid, and the fix is open.
+On the frozen floorplan (second pass, core 236.628 by 147.960 um) the same script failed its own check, ``36 grid shapes within spacing of a reserved track``, after many ``[WARNING PDN-0195] Removing 2 via(s) between M4 and M5 at (113.2050 um, ...) for VSS`` at the west edge of the south 256x32 RAM. The macro grids were taken back out (6c931bc), so the second pass runs on the first pass's grid.
+
+Every flagged shape was an M6 pad of an M5 to M8 stack at y = 1.354 um under the two south 256x32 RAMs. The south VSS M8 strap (y 0.604 to 1.604) lies half over those RAMs, whose edge and lowest supply bar are at y 1.104. pdngen puts a stack in the middle of the overlap of an M5 and an M8 strap. Where it stretched the macro's strap over the whole M8 strap, the stack landed at 1.104, between reserved tracks; where it did not, at 1.354, within spacing of the reserved M6 track at 1.296. It stretched only the straps that stood at least about 384 nm from a core strap position, and the frozen outline moved the RAM 0.216 um, which put every other strap 192 nm from one. The first version had passed on the first pass's floorplan by that chance. Its first strap also overhung the end of the RAM's pin bars, so pdngen dropped that strap's M4 vias (PDN-0195), and a register file abutting its mirror lost one VSS strap.
+
+The second version (commit 7e9ccec) sets each macro's straps from its supply pins: the first legal position where the whole strap stands over the pins and one reserved-track period clear of the macro's sides, and only as many pairs as fit. While pdngen runs, a V6 obstruction covers each M8 strap that crosses an end of a macro's straps, across that macro, so that no stack lands on a half-covered strap; each south RAM gives up its lowest row of VSS stacks and keeps 40 a net. On the frozen floorplan the grid stage's checks pass (0 of 16,068 shapes on M6 and M7 near a reserved track, no unconnected supply pin, check_power_grid on both nets, no PDN-0195 warning). On ten copies of the frozen floorplan with macros shifted by -0.216 to +0.456 um, and some moved so that an M8 strap crosses a register file's top or a RAM's bottom edge, it flagged no shape, where the first version flagged 36 to 236.
+
+With the same estimate as above, the first pass's cells on the frozen floorplan read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid on the frozen floorplan
+     - sign-off's powers, VDD
+     - sign-off's powers, VSS
+     - specification's macro powers, VDD
+     - specification's macro powers, VSS
+   * - first pass's grid (second pass's pdn stage)
+     - 42.2 mV, 6.03%
+     - 54.3 mV, 7.75%
+     - not run
+     - not run
+   * - own straps, second version
+     - 16.6 mV, 2.37%
+     - 18.2 mV, 2.60%
+     - 15.0 mV, 2.14%
+     - 10.1 mV, 1.44%
+
+The second pass's placement gave the same 2.37% and 2.60% with sign-off's powers, though only 109.6 of the 123 mW could be matched by instance name. These remain estimates: sign-off's IR check, routing and DRC over the new straps have not run.

@@ -18,7 +18,7 @@ Open:
 - Hold: -7.8 ps at FF on one frame-stack macro data pin.
 - Slew: 11,614 scan-enable pins at 400 ps, the flow having left `scan_en` under case analysis; capacitance on 7 to 8 HB1xp67 wire buffers; 13 ports without a port buffer.
 - Clock slew: 77.5 ps at TT on 42 clock pins against 60.
-- Static IR drop: 8.16% on VDD and 7.67% on VSS against 3% in the first pass, worst at the frame-stack register files. The grid of commit 0166fb7 gave the small macros M5 straps of their own, for an estimated 2.42% and 2.48% on the first pass's floorplan (runs/grid-2.rst), but on the frozen floorplan it put 36 shapes within spacing of a reserved track, so it was taken back out (6c931bc) and the first pass's grid stands. Sign-off's IR analysis adds the configuration's macro powers to each macro's Liberty power (9.05 mW for a register file, where the requirements state 3 mW), and the grid is designed against sign-off's figures (signoff/pending, macro_power).
+- Static IR drop: 8.16% on VDD and 7.67% on VSS against 3% in the first pass, worst at the frame-stack register files. The grid of commit 0166fb7 gave the small macros M5 straps of their own, for an estimated 2.42% and 2.48% on the first pass's floorplan (runs/grid-2.rst), but on the frozen floorplan it put 36 shapes within spacing of a reserved track. The version of commit 7e9ccec sets the straps from each macro's supply pins and passes the grid stage's checks on the frozen floorplan, for an estimated 2.37% and 2.60%. The second pass runs on the first pass's grid, and sign-off has not run on the new one. Sign-off's IR analysis adds the configuration's macro powers to each macro's Liberty power (9.05 mW for a register file, where the requirements state 3 mW), and the grid is designed against sign-off's figures (signoff/pending, macro_power).
 - The project's rule check finds 72 clock shapes above the leaf level off M5 to M7.
 - The ECO stage made timing worse in the first pass (-677.6 to -1,057.7 ps at SS), through HB1xp67 cells that repair_design chose as wire buffers.
 - `make signoff` has not run from a clean checkout to its end. The first pass ran the routing stages' scripts by hand, and the second runs under make.
