@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] backend.tcl]
 read_db $build/stitch.odb
 set block [ord::get_db_block]
 load_timing
-bar_cells
+
+# the HB delay cells are kept for hold repair after the tree, and the rest of the platform's bar stays
+# off here. On the frozen netlist, with every xp cell barred and scan_en's setup still timed, repair ended
+# at -77.8 ps; with HB alone barred and scan_en's setup dropped, at -9.5 ps.
+set_dont_use [get_lib_cells */HB*]
 
 # reset synchronizers near their far loads. The core one drives in_ready (north) and out_valid (south)
 # through an AND each, and at the north edge its wire to out_valid alone took 270 ps of a 454 ps budget,
