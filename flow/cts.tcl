@@ -38,27 +38,34 @@ foreach clock {clk_core clk_fabric} {
   insert_buffer -buffer_cell $tree_buffer -net $clock -location [list $x $y] -buffer_name clkbuf_port_$clock
 }
 
-# leaf nets: nets of the ungated tree that clock registers; the builder hangs clock gates higher up
+# leaf nets: nets of the ungated tree that clock registers, at the tree's most common leaf depth. The
+# builder hangs clock gates higher up, and in the second pass a register or two hung two levels below the
+# root, so that an SRAM fed two levels above that leaf was clocked at the root (157 ps against a mean of 269).
 proc leaf_nets {root} {
   set leaves {}
-  set nets [list $root]
+  set nets [list [list $root 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net depth
     set leaf 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       if {[string match BUF* [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [list [$output getNet] [expr {$depth + 1}]] }
         }
       } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         set leaf 1
       }
     }
-    if {$leaf} { lappend leaves $net }
+    if {$leaf} { dict lappend leaves $depth $net }
   }
-  return $leaves
+  set common ""
+  dict for {depth list} $leaves {
+    if {$common eq "" || [llength $list] > [llength [dict get $leaves $common]]} { set common $depth }
+  }
+  return [dict get $leaves $common]
 }
 
 proc driver_of {net} {
@@ -71,9 +78,9 @@ proc driver_of {net} {
 # each SRAM clock pin gets a buffer of its own, fed two levels above its nearest leaf buffer. The pins
 # stand 40 to 75 um from any leaf buffer, and that wire alone takes 45 to 60 ps at SS: fed from the leaf
 # buffer's own input, the SRAMs were clocked at 245 to 287 ps against a register mean of 234 ps, and
-# from two levels up at 219 to 270 ps. The buffer stands at the pin, so that the long wire is the feed's
-# on M5 to M7; placed beside the feed's driver, it drove 43 um of leaf wire and 25 fF of pin, and the
-# pins' slew reached 60 to 78 ps at TT.
+# from two levels up at 219 to 270 ps. The buffer stands midway between the feed's driver and the pin.
+# Beside the driver it drove up to 43 um of leaf wire and 25 fF of pin, and the pins' slew reached 60 to
+# 78 ps at TT; at the pin, the long wire loaded upper tree nets and the registers' spread rose to 167 ps.
 set sram_buffer BUFx16f_ASAP7_75t_SL
 set macro_buffers 0
 foreach entry $macro_pins {
@@ -100,8 +107,11 @@ foreach entry $macro_pins {
     set feed $input
   }
   $iterm connect $feed
+  lassign [[[driver_of $feed] getInst] getLocation] x y
+  set x [expr {($x + [$box xCenter]) / 2.0 / $dbu}]
+  set y [expr {($y + [$box yCenter]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell $sram_buffer -net [$feed getName] -load_pins [sta::find_pin $name] \
-    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] -buffer_name clkbuf_sram_$macro_buffers
+    -location [list $x $y] -buffer_name clkbuf_sram_$macro_buffers
   incr macro_buffers
 }
 legalize cts
