@@ -69,10 +69,9 @@ proc set_route_layers {} {
 }
 
 # the port budgets count from the registers' mean clock arrival once the tree is built
-proc read_built_constraints {{scan_enable free}} {
+proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints $::func_sdc
-  if {$scan_enable eq "free"} { free_scan_enable }
   set_propagated_clock [all_clocks]
 }
 

@@ -33,26 +33,10 @@ proc read_constraints {path} {
   if {$failed} { error $message }
 }
 
-# the flow leaves the scan enable free, so that its net is buffered like any other and shift paths
-# get hold repair; with the functional case analysis, repair skipped it and its 11,500 loads saw 400 ps.
-# Its budget on each clock then reaches the other clock's registers too, where the two periods' edges
-# stand a picosecond apart; these paths exist in no mode of the chip, so the flow drops them.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
-  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
-
-  # no mode switches scan_en at the functional clock: the functional constraints hold it at 0 and shift
-  # runs at 100 MHz, where sign-off times it. Left in, its setup failed by up to 71 ps at SE pins across
-  # the block after placement, and timing repair worked on them.
-  set_false_path -setup -from [get_ports scan_en]
-}
-
 proc load_timing {} {
   global flow_dir platform
   read_libraries
   read_constraints $flow_dir/../constraints/func.sdc
-  free_scan_enable
   source $platform/setRC.tcl
 }
 

@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 load_corners $corners
 read_constraints $func_sdc
-free_scan_enable
 set_wire_models
 bar_cells
 

@@ -6,7 +6,7 @@ load_timing
 
 # the HB delay cells are kept for hold repair after the tree, and the rest of the platform's bar stays
 # off here. On the frozen netlist, with every xp cell barred and scan_en's setup still timed, repair ended
-# at -77.8 ps; with HB alone barred and scan_en's setup dropped, at -9.5 ps.
+# at -77.8 ps; with HB alone barred and scan_en's setup no longer timed, at -9.5 ps.
 set_dont_use [get_lib_cells */HB*]
 
 # reset synchronizers near their far loads. The core one drives in_ready (north) and out_valid (south)
@@ -45,9 +45,15 @@ move_cells {u_sync_fabric.*} [[$block getCoreArea] xCenter] [expr {$north_bottom
 # a buffer at every data port, so that the ports see one known cell
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names
+# electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names.
+# The functional constraints hold scan_en at 0, and repair skips a constant net, so its 11,500 loads saw 400 ps
+# of slew in the first pass; the net is buffered with the enable free, and timing repair goes on with it held.
+# Left free through the clock-tree stage, it had 1,669 of the 3,623 hold buffers drive scan inputs, whose hold
+# sign-off's shift mode had passed without them, and their legalization moved cells up to 43 um.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 apply_padding

@@ -17,7 +17,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # the ports stay undriven, since write_timing_model counts a clock port's driving cell into every arc
   rename ::set_driving_cell ::kept_set_driving_cell
   proc ::set_driving_cell {args} {}
-  read_built_constraints held
+  read_built_constraints
   rename ::set_driving_cell {}
   rename ::kept_set_driving_cell ::set_driving_cell
 
@@ -39,5 +39,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/$top.spef
 read_spef $views/$top.spef
-read_built_constraints held
+read_built_constraints
 write_sdc -no_timestamp $views/$top.sdc

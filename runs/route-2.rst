@@ -52,3 +52,45 @@ Detailed placement moved the synchronizers, buffered the ports and the scan enab
     tns max -71409.48
 
 The worst setup slack after placement was -77.8 ps at SS, against -43.9 ps in the first pass, with 3,088 endpoints failing (reports/detail_place_stages.txt). The worst paths are the scheduler's tickets from the lane results (-77.8 ps, 1,020 endpoints) and the loop's bounds (-60.0 ps), as before, but about a thousand of the failing endpoints are SE pins, where ``scan_en`` now meets a 40% input budget through its buffer tree (-71.4 ps in the lanes, -26.2 ps in egress). No mode switches ``scan_en`` at the functional clock, so commit 577000c drops its setup check from the flow's view. This pass keeps it, since it was already in the clock-tree stage. The out_valid path from the moved core synchronizer read -33.3 ps at this stage, with ideal clocks. The congestion estimate (0.25 on every layer) left 327 tracks of overflow in 228 gcells, against 621 in the first pass. The floorplan check passed on the placed database.
+
+Clock trees
+===========
+
+The clock-tree stage ran 1,673 s, 28 minutes against the first pass's 17, and its tree missed the skew limit by far (reports/cts.txt, placement parasitics):
+
+::
+
+    clock arrival after repair (ps)
+      clock      corner    min_ps    max_ps spread_ps   mean_ps port_offset_ps   beyond
+      clk_core   SS         156.9     324.4     167.5     269.3         -60.8     1559
+      clk_core   TT         130.4     259.6     129.2     212.5         -50.0      165
+      clk_fabric SS         190.6     221.0      30.4     204.3          16.7        0
+
+    timing after repair and legalization
+      corner   setup_wns_ps setup_tns_ns   hold_wns_ps hold_tns_ps
+      SS              -98.7       -16.70          11.8         0.0
+      TT               63.3         0.00           6.2         0.0
+      FF              105.7         0.00           2.0         0.0
+
+Tracing the tree on the stage's database gave two causes, both in the SRAM clock buffers of commit 56b495e. The earliest sink (157 ps) is an SRAM clock pin whose buffer is fed from the register tree's root net: its nearest leaf net hangs only two levels below the root, and the buffer is fed two levels above its nearest leaf. The late sinks sit under upper nets that now carry the long wires to the SRAM buffers standing at the pins: a leaf at x = 203 um is reached at 303 ps with 48 ps on the first level below the root, where the first pass's tree took about 20 ps a level. The clock stage of commit 56b495e moved the SRAM buffers from beside the feed's driver to the pin, to cut the SRAM clock pins' slew at TT (77.5 ps against 60 in the first pass).
+
+The fix (commit ca86cf7) picks the nearest leaf among the leaf nets at the tree's most common depth and places each SRAM buffer midway between the feed's driver and the pin. Run on the second pass's placed database with the flow of that commit (so with scan_en's setup dropped as well), the stage read:
+
+::
+
+    clock arrival after repair (ps)
+      clock      corner    min_ps    max_ps spread_ps   mean_ps port_offset_ps   beyond
+      clk_core   SS         208.5     268.4      59.9     236.3         -19.5        0
+      clk_core   TT         162.5     222.4      59.9     186.0         -16.3        0
+      clk_core   FF         138.3     198.2      59.9     159.5          14.9        0
+
+    timing after repair, before legalization (setup capped at 1500 iterations, hold margin 10 ps)
+      SS              -63.6        -1.92          20.3         0.0
+    timing after repair and legalization
+      SS             -300.7        -5.71          20.3         0.0
+      FF              180.7         0.00         -13.7       -15.9
+
+    [INFO RSZ-0032] Inserted 3623 hold buffers.
+    max displacement           43.4 u
+
+The tree is within the skew limit again, but the legalization of 3,623 hold buffers moved cells up to 43.4 um and took setup from -63.6 to -300.7 ps, as in the first pass's clock-tree run (runs/cts-3.rst). The SRAM clock pins' slew at TT has not been measured on this tree.
