@@ -47,9 +47,8 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names.
 # The functional constraints hold scan_en at 0, and repair skips a constant net, so its 11,500 loads saw 400 ps
-# of slew in the first pass; the net is buffered with the enable free, and timing repair goes on with it held.
-# Left free through the clock-tree stage, it had 1,669 of the 3,623 hold buffers drive scan inputs, whose hold
-# sign-off's shift mode had passed without them, and their legalization moved cells up to 43 um.
+# of slew in the first pass; the net is buffered with the enable free, and timing repair goes on with it held,
+# since its setup at the functional clock belongs to no mode. The SI pins' hold checks stay timed either way.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
