@@ -14,3 +14,7 @@ route-1,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,7
 route-1-dr,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,8,detailed route,86643,-677.6 at SS extracted,-15.39,-4.2 SS / -1.0 FF,0,0 router violations,not recorded,runs/route-1.rst
 route-1-eco,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,8,ECO stage and finish (GDS),86643,-1057.7 at SS extracted (worse than before the stage),-30.68,-7.8 at FF,0,0 router violations,not recorded,runs/route-1.rst
 route-1-signoff,2026-12-24,daad15c RTL with flow of the commit adding runs/route-1.rst,8,sign-off in both modes: SIGNOFF FAIL (structure ir slack clocks electrical),86657,-1057.7 at SS,-30.55,-7.8 at FF,0,drc and lvs pass,12417,runs/route-1.rst and runs/route-1-signoff.txt
+route-2a,2026-12-24,4e46df5 RTL with flow 56b495e,12,detailed placement (crashed in placeGroups2; scan_en setup -1010 ps across clocks),86993,not reached,not reached,not reached,not run,not run,not recorded,runs/route-2.rst
+route-2,2026-12-24,4e46df5 RTL with flow 6c931bc,12,clock tree (skew 167.5 ps at SS); global route stopped by hand,86993,-77.8 after placement; -98.7 after the tree,-71.41 after placement,+11.8 SS / +2.0 FF after the tree,13 tracks after the first route,not run,not recorded,runs/route-2.rst
+route-2-cts-trial,2026-12-24,4e46df5 RTL with flow ca86cf7 on route-2's placement,4,clock tree (spread 59.9 ps at SS),86993,-300.7 after legalization (-63.6 before),-5.71,-13.7 at FF,not run,not run,not recorded,runs/route-2.rst
+route-3,2026-12-24,4e46df5 RTL with flow dbede9c,8,clock tree (spread 65.9 ps at SS); routing under way,86993,-13.5 after placement; -100.7 after the tree (-2.6 before legalization),-0.38 after the tree,+17.1 SS / +4.5 FF after the tree,not yet,not run,not recorded,runs/route-3.rst

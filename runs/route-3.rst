@@ -1,0 +1,57 @@
+==========================
+Third routing pass
+==========================
+
+The third pass runs the frozen RTL (4e46df5) under make at eight threads, in a build folder of its own, with the flow of commit dbede9c: the power grid with the small macros' own straps (runs/grid-2.rst), only the HB delay cells barred in detailed placement, ``scan_en`` freed only for detailed placement's electrical repair and held at 0 by the functional constraints everywhere else, and the SRAM clock buffers of commit ca86cf7 (runs/route-2.rst). Commit a434683 changed only a comment in flow/detail_place.tcl.
+
+Power grid
+==========
+
+The grid stage passed its own checks on the frozen floorplan (no shape within spacing of a reserved track, no unconnected supply pin, check_power_grid on both nets). Sign-off's IR check has not run on it.
+
+Placement
+=========
+
+Detailed placement buffered the ports (418 inputs, since ``scan_en`` is under case analysis when buffer_ports runs, and 341 outputs) and, with the enable free, the scan-enable net among 829 nets with 3,300 buffers. Setup repair closed before legalization:
+
+::
+
+    [INFO RSZ-0094] Found 1548 endpoints with setup violations.
+        final |      15 |    2867 |      475 |     44 |   363 |    +0.4% |    0.093 |    -1130.0 |        0.0 |      0 | ...
+
+    wns max -13.51
+    tns max -145.34
+
+After legalization the worst setup slack was -13.5 ps at SS with 42 endpoints failing, against -43.9 ps in the first pass and -77.8 ps in the second. The worst paths are the loop's bounds (-13.5 ps) and the scheduler's tickets (-7.8 ps, 31 endpoints); ``out_valid`` from the moved core synchronizer has +15.0 ps.
+
+Clock trees
+===========
+
+The stage took 937 s (reports/cts.txt, placement parasitics):
+
+::
+
+    clock arrival after repair (ps)
+      clock      corner    min_ps    max_ps spread_ps   mean_ps port_offset_ps   beyond
+      clk_core   SS         203.8     269.7      65.9     235.9         -27.6        0
+      clk_core   TT         158.5     223.5      64.9     185.7         -23.2        0
+      clk_core   FF         134.6     199.2      64.6     159.2         -20.9        0
+      clk_fabric SS         192.1     214.7      22.6     202.6          12.1        0
+
+    timing after repair, before legalization (setup capped at 1500 iterations, hold margin 10 ps)
+      SS               -2.6        -0.00          22.7         0.0
+    timing after repair and legalization
+      SS             -100.7        -0.38          17.1         0.0
+      TT               75.9         0.00          12.5         0.0
+      FF              166.4         0.00           4.5         0.0
+
+    [INFO RSZ-0032] Inserted 3442 hold buffers.
+    max displacement           44.0 u
+
+The tree meets the skew and insertion limits at every corner on this estimate. Setup reached -2.6 ps before the hold buffers were legalized, and -100.7 ps after, with cells moved up to 44.0 um, the pattern of every clock-tree run so far. Of the 3,442 hold buffers, 1,585 drive SI pins, 435 drive pins of the 64x256 RAMs, 13 the register files and 1 a 256x32 RAM; 138 drive another hold buffer and the rest drive logic. They gather in 20 um bins along the west edge (385 at x 0 to 20 um, y 120 to 140 um, and 223 above), where the west pass-through column and the descriptor-queue macro stand (in the trial of runs/route-2.rst, 122 of the hold buffers there drove SI pins of ``u_map.stage``), and at the spine channel's mouth (387 at x 100 to 120 um, y 120 to 140 um). The SI pins' hold checks stay timed with ``scan_en`` held at 0, so the scan chains need them in every run. A likely cause, not yet checked, is that chains stitched by location cross leaf clusters of the clock tree, whose arrivals differ by up to the tree's spread.
+
+What it calls for
+=================
+
+- Room for hold buffers where they gather: the west pass-through column and the spine channel's mouth, for example a lower placement density there, so that legalization does not throw cells 44 um.
+- Scan chains reordered after the tree by leaf cluster, so that consecutive flops share a clock net and the SI paths need no hold buffers.
