@@ -48,10 +48,17 @@ The stage took 937 s (reports/cts.txt, placement parasitics):
     [INFO RSZ-0032] Inserted 3442 hold buffers.
     max displacement           44.0 u
 
-The tree meets the skew and insertion limits at every corner on this estimate. Setup reached -2.6 ps before the hold buffers were legalized, and -100.7 ps after, with cells moved up to 44.0 um, the pattern of every clock-tree run so far. Of the 3,442 hold buffers, 1,585 drive SI pins, 435 drive pins of the 64x256 RAMs, 13 the register files and 1 a 256x32 RAM; 138 drive another hold buffer and the rest drive logic. They gather in 20 um bins along the west edge (385 at x 0 to 20 um, y 120 to 140 um, and 223 above), where the west pass-through column and the descriptor-queue macro stand (in the trial of runs/route-2.rst, 122 of the hold buffers there drove SI pins of ``u_map.stage``), and at the spine channel's mouth (387 at x 100 to 120 um, y 120 to 140 um). The SI pins' hold checks stay timed with ``scan_en`` held at 0, so the scan chains need them in every run. A likely cause, not yet checked, is that chains stitched by location cross leaf clusters of the clock tree, whose arrivals differ by up to the tree's spread.
+The tree meets the skew and insertion limits at every corner on this estimate. Setup reached -2.6 ps before the hold buffers were legalized, and -100.7 ps after, with cells moved up to 44.0 um, the pattern of every clock-tree run so far. Of the 3,442 hold buffers, 1,585 drive SI pins, 435 drive pins of the 64x256 RAMs, 13 the register files and 1 a 256x32 RAM; 138 drive another hold buffer and the rest drive logic. They gather in 20 um bins along the west edge (385 at x 0 to 20 um, y 120 to 140 um, and 223 above), where the west pass-through column and the descriptor-queue macro stand (in the trial of runs/route-2.rst, 122 of the hold buffers there drove SI pins of ``u_map.stage``), and at the spine channel's mouth (387 at x 100 to 120 um, y 120 to 140 um). The SI pins' hold checks stay timed with ``scan_en`` held at 0, so the scan chains need them in every run. Every one of them sits between flops on different leaf nets of the clock tree, as a trace of the chains on the stage's database shows:
+
+::
+
+    SI paths with hold buffers: launch and capture on the same clock net 0, on different nets 1586
+    SI paths without: same net 4142, different nets 5649; other drivers 104
+
+Chains stitched by location before the tree cross leaf clusters, whose arrivals differ by up to the tree's spread, and only such crossings needed buffers.
 
 What it calls for
 =================
 
 - Room for hold buffers where they gather: the west pass-through column and the spine channel's mouth, for example a lower placement density there, so that legalization does not throw cells 44 um.
-- Scan chains reordered after the tree by leaf cluster, so that consecutive flops share a clock net and the SI paths need no hold buffers.
+- Scan chains reordered after the tree by leaf cluster, so that consecutive flops share a clock net where they can; 4,142 SI paths within one leaf net needed no buffer.
