@@ -14,14 +14,15 @@ RTL freeze is declared at commit 4e46df5. The two RTL changes that the routed pa
 
 Open:
 
-- Setup: -1,057.7 ps at SS in the first pass, 222 endpoints. The frozen RTL and the flow changes of commit 56b495e (scan enable buffered, port buffers, HB cells for hold repair alone, reset synchronizers near their far loads, SRAM clock buffers at their pins) are in the second pass, which has not reached sign-off.
-- Hold: -7.8 ps at FF on one frame-stack macro data pin.
-- Slew: 11,614 scan-enable pins at 400 ps, the flow having left `scan_en` under case analysis; capacitance on 7 to 8 HB1xp67 wire buffers; 13 ports without a port buffer.
-- Clock slew: 77.5 ps at TT on 42 clock pins against 60.
-- Static IR drop: 8.16% on VDD and 7.67% on VSS against 3% in the first pass, worst at the frame-stack register files. The grid of commit 0166fb7 gave the small macros M5 straps of their own, for an estimated 2.42% and 2.48% on the first pass's floorplan (runs/grid-2.rst), but on the frozen floorplan it put 36 shapes within spacing of a reserved track. The version of commit 7e9ccec sets the straps from each macro's supply pins and passes the grid stage's checks on the frozen floorplan, for an estimated 2.37% and 2.60%. The second pass runs on the first pass's grid, and sign-off has not run on the new one. Sign-off's IR analysis adds the configuration's macro powers to each macro's Liberty power (9.05 mW for a register file, where the requirements state 3 mW), and the grid is designed against sign-off's figures (signoff/pending, macro_power).
-- The project's rule check finds 72 clock shapes above the leaf level off M5 to M7.
-- The ECO stage made timing worse in the first pass (-677.6 to -1,057.7 ps at SS), through HB1xp67 cells that repair_design chose as wire buffers.
-- `make signoff` has not run from a clean checkout to its end. The first pass ran the routing stages' scripts by hand, and the second runs under make.
+- Setup: -1,057.7 ps at SS in the first pass, 222 endpoints. The third pass (frozen RTL, flow of commit dbede9c) reached -13.5 ps after placement and -2.6 ps after the clock tree's repair, but -100.7 ps once its 3,442 hold buffers were legalized, with cells moved up to 44 um (runs/route-3.rst). 1,586 of those buffers sit on scan paths between flops of different clock leaf nets, and the rest gather at the SRAM pins beside the west pass-through column and at the spine channel's mouth; reordering the chains by leaf cluster and leaving room for hold buffers there are the next changes. The third pass is routing and has not reached sign-off.
+- Hold: -7.8 ps at FF on one frame-stack macro data pin in the first pass.
+- Slew and capacitance: in the first pass, 11,614 scan-enable pins at 400 ps, 7 to 8 HB1xp67 wire buffers over their capacitance limit and 13 ports without a buffer. The flow now buffers `scan_en` and every data port and keeps HB cells for hold repair; sign-off has not run on a database built so.
+- Clock slew: 77.5 ps at TT on 42 clock pins against 60 in the first pass. Six were SRAM clock pins, whose buffers now stand midway between feed and pin; the clock slew of the third pass's tree has not been measured.
+- Static IR drop: 8.16% on VDD and 7.67% on VSS against 3% in the first pass, worst at the frame-stack register files. The grid of commit 7e9ccec gives the small macros M5 straps of their own, placed from their supply pins, and passes the grid stage's checks on the frozen floorplan, for an estimated 2.37% and 2.60% (runs/grid-2.rst). The third pass runs on it; sign-off's IR check has not. Sign-off's IR analysis adds the configuration's macro powers to each macro's Liberty power (9.05 mW for a register file, where the requirements state 3 mW), and the grid is designed against sign-off's figures (signoff/pending, macro_power).
+- The project's rule check finds 72 clock shapes above the leaf level off M5 to M7 in the first pass.
+- The ECO stage made timing worse in the first pass (-677.6 to -1,057.7 ps at SS), through HB1xp67 cells that repair_design chose as wire buffers; HB cells are now kept for hold repair.
+- The second pass (runs/route-2.rst) was stopped in global routing: its clock tree had 167.5 ps of spread, from SRAM clock buffers placed at their pins, which commit ca86cf7 corrected.
+- `make signoff` has not run from a clean checkout to its end. The first pass ran the routing stages' scripts by hand; the second and third run under make.
 - The lane stripes of the floorplan are not fenced.
 
 Figures come from the run named in each row. The first routed pass used RTL daad15c, with the routing stages of commits 035b494 (global and detailed routing, ECO) and 79c2cd3 (finish).
