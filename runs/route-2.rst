@@ -94,3 +94,22 @@ The fix (commit ca86cf7) picks the nearest leaf among the leaf nets at the tree'
     max displacement           43.4 u
 
 The tree is within the skew limit again, but the legalization of 3,623 hold buffers moved cells up to 43.4 um and took setup from -63.6 to -300.7 ps, as in the first pass's clock-tree run (runs/cts-3.rst). The SRAM clock pins' slew at TT has not been measured on this tree.
+
+Global routing
+==============
+
+The pass went on to global routing with the tree above, since the fix was then being tried. The first route left 13 tracks of overflow after 30 congestion iterations, at the ingress channel's east side beside the job-table macro (x = 62.7 um) and at the spine channel's mouth. Repair and the incremental route then left 1,301 tracks, and the stage stopped as it must (reports/global_route.txt, global-route parasitics):
+
+::
+
+    overflow after the first route: 13 tracks
+    overflow after repair: 1301 tracks (congestion report in global_route_congestion.rpt)
+
+    timing after repair (setup capped at 500 iterations, hold margin 10 ps)
+      corner   setup_wns_ps setup_tns_ns   hold_wns_ps hold_tns_ps
+      SS             -676.3       -78.89          10.3         0.0
+      FF             -225.6        -0.76         -22.7       -38.7
+
+    Error: global_route.tcl, 79 global routing left 1301 tracks of overflow and 0 antenna nets
+
+The pass ends here; the third pass (runs/route-3.rst) carries its fixes.
