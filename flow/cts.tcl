@@ -115,6 +115,112 @@ foreach entry $macro_pins {
 }
 legalize cts
 
+# scan chains in the order of the tree's leaf nets. Stitched by location before the tree, 1,586 of the
+# scan paths that crossed leaf nets took hold buffers after it, and none within one leaf net did. Each
+# chain keeps its flops, its first and its last, and takes the rest a leaf net at a time, the nets and the
+# flops within each in nearest-neighbour order; buffers left without loads go.
+proc scan_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc unloaded_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {[llength [$net getBTerms]] || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc nearest_first {start items} {
+  set ordered {}
+  lassign $start x y
+  while {[llength $items]} {
+    set best 0
+    set distance 1e30
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] item_x item_y
+      set d [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$d < $distance} { set distance $d; set best $index }
+    }
+    set item [lindex $items $best]
+    lappend ordered $item
+    lassign $item x y
+    set items [lreplace $items $best $best]
+  }
+  return $ordered
+}
+
+set reordered 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops {}
+  set inst [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$inst ne ""} {
+    lappend flops $inst
+    set inst [scan_successor [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $flops] < 3} { error "scan chain $chain traced to [llength $flops] flops" }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set groups {}
+  foreach inst [lrange $flops 1 end-1] { dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst }
+  set centres {}
+  dict for {leaf members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
+  }
+  set order [list $first]
+  set position [$first getLocation]
+  foreach centre [nearest_first $position $centres] {
+    set members {}
+    foreach inst [dict get $groups [lindex $centre 2]] { lappend members [list {*}[$inst getLocation] $inst] }
+    foreach member [nearest_first $position $members] {
+      lappend order [lindex $member 2]
+      set position [lrange $member 0 1]
+    }
+  }
+  lappend order $last
+  if {[llength $order] != [llength $flops]} { error "scan chain $chain reordered to [llength $order] of [llength $flops] flops" }
+  set previous $first
+  foreach inst [lrange $order 1 end] {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    $si connect [[$previous findITerm QN] getNet]
+    unloaded_buffers $old
+    set previous $inst
+  }
+  incr reordered [llength $groups]
+}
+puts "scan chains reordered over $reordered leaf groups"
+legalize cts_scan
+
 # timing with the built tree; port budgets now count from the registers' mean arrival
 estimate_parasitics -placement
 read_built_constraints

@@ -62,3 +62,27 @@ What it calls for
 
 - Room for hold buffers where they gather: the west pass-through column and the spine channel's mouth, for example a lower placement density there, so that legalization does not throw cells 44 um.
 - Scan chains reordered after the tree by leaf cluster, so that consecutive flops share a clock net where they can; 4,142 SI paths within one leaf net needed no buffer.
+
+Trial: scan chains in leaf order
+================================
+
+The clock-tree stage of commit of this section reorders each chain after the tree is built: it keeps the chain's flops, its first and its last, and takes the rest a leaf net at a time, nets and flops in nearest-neighbour order. Run on the third pass's placed database at four threads:
+
+::
+
+    scan chains reordered over 1978 leaf groups
+    [INFO RSZ-0032] Inserted 2379 hold buffers.
+    max displacement           43.3 u
+
+    timing after repair, before legalization
+      SS               -1.7        -0.00          22.7         0.0
+    timing after repair and legalization
+      SS             -257.3        -3.08          22.7         0.0
+      FF              179.4         0.00           9.0         0.0
+
+The hold buffers fell from 3,442 to 2,379, and those driving SI pins from 1,585 to 222; 449 drive pins of the 64x256 RAMs. The spread of the tree is unchanged (65.9 ps at SS). Legalization still moved cells up to 43.3 um and took setup from -1.7 to -257.3 ps, so the room for hold buffers at the crowded channels remains the open fix. The scan shift simulation passed on the stage's netlist (``SCAN SHIFT PASS: 16 chains``, tb/scan/scan_sim.sh on the netlist written by tb/scan/write_netlist.tcl).
+
+Global routing
+==============
+
+The first route left 484 tracks of overflow after its 30 congestion iterations (33:58), against none in the first pass, 289 of them on M6. 354 of the 396 congested gcells lie between x = 40 and 80 um above y = 120 um, over the east part of the descriptor-queue macro, the ingress channel and the west edge of the lower job-table macro, which the registered write port of the descriptor queue (162 data flops and their hold buffers at the macro's pins) has filled further.
