@@ -66,7 +66,7 @@ What it calls for
 Trial: scan chains in leaf order
 ================================
 
-The clock-tree stage of commit of this section reorders each chain after the tree is built: it keeps the chain's flops, its first and its last, and takes the rest a leaf net at a time, nets and flops in nearest-neighbour order. Run on the third pass's placed database at four threads:
+The clock-tree stage of commit a35a2a3 reorders each chain after the tree is built: it keeps the chain's flops, its first and its last, and takes the rest a leaf net at a time, nets and flops in nearest-neighbour order. Run on the third pass's placed database at four threads:
 
 ::
 
