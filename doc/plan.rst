@@ -210,4 +210,6 @@ Clock trees
 
 The trees are built by the clock-tree stage (flow/cts.tcl). The builder runs with the SRAM clock pins disconnected, since it would otherwise give the macros a tree of their own, clocked well before the registers; each SRAM clock pin then gets a buffer of its own, fed two levels above its nearest leaf buffer and placed at the pin, so that the long wire is the feed's, on M5 to M7. Placed beside the feed's driver, the buffers drove up to 43 um of leaf wire, and six SRAM clock pins had 60 to 78 ps of slew at TT in the first routing pass. Hung directly on the net above the nearest leaf buffer, the stack banks were clocked 30 to 50 ps after the latest register, because their pins stand 40 to 75 um from any leaf buffer (runs/cts-3.rst). On trial 2's placement the stage reads a ``clk_core`` arrival spread of 60.6 ps at SS, 56.4 at TT and 54.2 at FF, with insertion at most 270.0 ps, and a ``clk_fabric`` spread of about 20 ps (stage report, placement parasitics).
 
+The scan chains are stitched by location after global placement and reordered once the tree is built, a leaf net at a time, keeping each chain's flops and its first and last. A scan path between flops of different leaf nets sees their arrival difference as hold, and in the third routing pass every one of the 1,586 scan paths that took hold buffers crossed leaf nets (runs/route-3.rst).
+
 The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address, data and write enable were selected combinationally from the ingress beat decode, so its pins were the worst case: in the first routing pass they ended at -625.7 ps at SS after global routing and -1,057.7 ps at sign-off (runs/route-1.rst). The queue therefore registers the macro's write port. A write reaches the macro one cycle after ingress decodes it, and a pending write holds the port for that cycle, so a read never overtakes a committed word.
