@@ -86,3 +86,16 @@ Global routing
 ==============
 
 The first route left 484 tracks of overflow after its 30 congestion iterations (33:58), against none in the first pass, 289 of them on M6. 354 of the 396 congested gcells lie between x = 40 and 80 um above y = 120 um, over the east part of the descriptor-queue macro, the ingress channel and the west edge of the lower job-table macro, which the registered write port of the descriptor queue (162 data flops and their hold buffers at the macro's pins) has filled further.
+
+Repair at global routing did not converge, and the stage was stopped by hand during hold repair, so it wrote no report. The stage's log (logs/global_route.log):
+
+::
+
+    [INFO RSZ-0094] Found 601 endpoints with setup violations.
+           0* | ... | -913.998 |   -31546.4 |   -77808.2 |    601 | u_desc_queue.u_ram.u_macro/wd_in[99]
+        final | ... | -686.167 |   -17882.6 |   -46374.4 |    303 | u_desc_queue.write_data_q\[76\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 320 endpoints with hold violations.
+            0 | ... | -293.119 | -4722.232 | u_ingress.beat_payload_q[14]$_DFF_P_/SI
+          310 | ... | -247.666 | -1478.834 | u_ingress.beat_kind_q[2]$_DFF_P_/SI
+
+With global-route parasitics the worst setup path is now the registered write port itself, from its flops to the descriptor-queue macro's data pins (-914 ps before repair), and its inputs (-686 ps after). Both ends sit in the overflowed region over the descriptor-queue macro and the ingress channel, so the routes there detour. Hold repair stopped moving at -247.7 ps on SI pins of the ingress beat registers, which lie in the same region. The registered write port moved the worst paths but did not remove them: the ingress channel's area and routing capacity, rather than the logic depth, limit this corner of the block. The next floorplan change is room there, by a wider channel or by moving the descriptor queue's macro, judged at placement and global routing.

@@ -17,4 +17,4 @@ route-1-signoff,2026-12-24,daad15c RTL with flow of the commit adding runs/route
 route-2a,2026-12-24,4e46df5 RTL with flow 56b495e,12,detailed placement (crashed in placeGroups2; scan_en setup -1010 ps across clocks),86993,not reached,not reached,not reached,not run,not run,not recorded,runs/route-2.rst
 route-2,2026-12-24,4e46df5 RTL with flow 6c931bc,12,clock tree (skew 167.5 ps at SS); global route stopped by hand,86993,-77.8 after placement; -98.7 after the tree,-71.41 after placement,+11.8 SS / +2.0 FF after the tree,13 tracks after the first route,not run,not recorded,runs/route-2.rst
 route-2-cts-trial,2026-12-24,4e46df5 RTL with flow ca86cf7 on route-2's placement,4,clock tree (spread 59.9 ps at SS),86993,-300.7 after legalization (-63.6 before),-5.71,-13.7 at FF,not run,not run,not recorded,runs/route-2.rst
-route-3,2026-12-24,4e46df5 RTL with flow dbede9c,8,clock tree (spread 65.9 ps at SS); routing under way,86993,-13.5 after placement; -100.7 after the tree (-2.6 before legalization),-0.38 after the tree,+17.1 SS / +4.5 FF after the tree,not yet,not run,not recorded,runs/route-3.rst
+route-3,2026-12-24,4e46df5 RTL with flow dbede9c,8,global route (stopped in repair: setup -686 ps and hold -247.7 ps with global-route parasitics),86993,-13.5 after placement; -100.7 after the tree (-2.6 before legalization),-0.38 after the tree,+17.1 SS / +4.5 FF after the tree,484 tracks after the first route,not run,not recorded,runs/route-3.rst

@@ -14,7 +14,7 @@ RTL freeze is declared at commit 4e46df5. The two RTL changes that the routed pa
 
 Open:
 
-- Setup: -1,057.7 ps at SS in the first pass, 222 endpoints. The third pass (frozen RTL, flow of commit dbede9c) reached -13.5 ps after placement and -2.6 ps after the clock tree's repair, but -100.7 ps once its 3,442 hold buffers were legalized, with cells moved up to 44 um (runs/route-3.rst). 1,585 of those buffers drove SI pins, every one between flops of different clock leaf nets. Commit a35a2a3 reorders the chains by leaf net after the tree, which in a trial on the same placement cut the hold buffers to 2,379 (222 on SI pins), but legalization still moved cells 43 um and setup fell from -1.7 to -257.3 ps. Room for hold buffers at the crowded channels is the open fix. The third pass's first global route left 484 tracks of overflow, 354 of its 396 congested gcells over the descriptor-queue macro, the ingress channel and the lower job-table macro's west edge, which the registered write port has filled further; the pass has not reached detailed routing or sign-off.
+- Setup: -1,057.7 ps at SS in the first pass, 222 endpoints. The third pass (frozen RTL, flow of commit dbede9c) reached -13.5 ps after placement and -2.6 ps after the clock tree's repair, but -100.7 ps once its 3,442 hold buffers were legalized, with cells moved up to 44 um (runs/route-3.rst). 1,585 of those buffers drove SI pins, every one between flops of different clock leaf nets. Commit a35a2a3 reorders the chains by leaf net after the tree, which in a trial on the same placement cut the hold buffers to 2,379 (222 on SI pins), but legalization still moved cells 43 um and setup fell from -1.7 to -257.3 ps. Room for hold buffers at the crowded channels is the open fix. The third pass's first global route left 484 tracks of overflow, 354 of its 396 congested gcells over the descriptor-queue macro, the ingress channel and the lower job-table macro's west edge, which the registered write port has filled further. Repair with global-route parasitics did not converge (setup -686 ps on the write port's inputs, hold -247.7 ps on ingress scan inputs) and the pass was stopped there, before detailed routing. Room at the ingress channel, by a wider channel or a moved descriptor-queue macro, is the next floorplan change.
 - Hold: -7.8 ps at FF on one frame-stack macro data pin in the first pass.
 - Slew and capacitance: in the first pass, 11,614 scan-enable pins at 400 ps, 7 to 8 HB1xp67 wire buffers over their capacitance limit and 13 ports without a buffer. The flow now buffers `scan_en` and every data port and keeps HB cells for hold repair; sign-off has not run on a database built so.
 - Clock slew: 77.5 ps at TT on 42 clock pins against 60 in the first pass. Six were SRAM clock pins, whose buffers now stand midway between feed and pin; the clock slew of the third pass's tree has not been measured.
