@@ -124,5 +124,5 @@ Diagnosis
 - Setup: 135 of the 222 failing endpoints at SS are the descriptor-queue macro's pins, fed from the ingress beat decode. The RTL now registers the macro's write port.
 - ``out_valid``: the core reset synchronizer sat at the north edge beside its pin, and its wire to the ``out_valid`` gate at the south edge took 266.8 ps through one BUFx16f. Its cells are now held in a small region 40% of the way from ``out_valid`` to ``in_ready``, and the pass-through reset's between the two pass-through columns.
 - Clock slew at TT: the 42 pins are the leaves of the ingress beat and rotation clock gates in the crowded ingress channel (36 pins on five nets) and six SRAM clock pins, each driven by its buffer from 43 um away. The SRAM buffers now stand at their pins.
-- IR drop: the worst nodes are the SRAM macros, 24 mV below the cells beside them, while the average drop is 3.4 mV. The power grid is under study.
+- IR drop: the worst nodes are the SRAM macros, 24 mV below the cells beside them, while the average drop is 3.4 mV. The cause and the grid that followed are in runs/grid-2.rst.
 - Hold at FF: one frame-stack macro data pin, 7.8 ps short.
