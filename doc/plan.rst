@@ -194,7 +194,7 @@ The block is a rectangle at 1.6:1 with the long side west to east. The core is s
 
 The core's aspect ratio is 1.599:1 and its utilization 52.0%. The margin between die and core is 1.08 um on each side.
 
-Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 10 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 199.6 um wide with its channels. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Tap cells stand every 25 um.
+Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 19.5 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 209.1 um wide with its channels. It starts 9 um from the core's west edge, which leaves room for the west pass-through column, and ends 18.5 um from the east edge. The ingress channel was 10 um wide, with the row centred, until the third routing pass, in which the registered write port's flops filled it and global routing overflowed 484 tracks there (runs/route-3.rst). The macros east of the channel kept their places when it was widened. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Beside the halo at the pin edge of each 64x256 RAM, a soft placement blockage 2.16 um wide keeps global placement out and leaves room for the hold buffers at those pins, which the legalizer may use. Tap cells stand every 25 um.
 
 The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is held in a region of 8 by 4.3 um near its far loads. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands between the two pass-through columns, below the north row. The lane stripes of the architecture are not fenced: flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to trace a lane's logic.
 

@@ -235,13 +235,21 @@ repair_hold $hold_margin
 set repaired_timing [timing_lines]
 legalize cts
 
+# legalizing the hold buffers moved cells up to 44 um and cost about 100 ps of setup in every run so far,
+# so setup is repaired once more on the legal placement, with a short cap, before a second legalization
+estimate_parasitics -placement
+set legal_timing [timing_lines]
+repair_timing -setup -max_iterations 300 -verbose
+legalize cts_second
+
 global_connect
 estimate_parasitics -placement
 write_stage_report cts [list \
   "timing after the tree, before repair" $tree_timing \
   "clock arrival after the tree, before repair (ps)" $tree_clocks \
   "timing after repair, before legalization (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" $repaired_timing \
-  "timing after repair and legalization" [timing_lines] \
+  "timing after repair and legalization" $legal_timing \
+  "timing after a second setup repair and legalization" [timing_lines] \
   "clock arrival after repair (ps)" [clock_lines] \
   "tree" [list "SRAM clock pins hung on the register tree: $macro_buffers, each by a buffer of its own" [slvt_line $block]]]
 

@@ -94,16 +94,28 @@ foreach {item orient gap} [concat $row 0] {
   set row_width [expr {$row_width + [macro_width $item] + $gap}]
 }
 set x [snap [expr {$core_x1 + ($core_x2 - $core_x1 - $row_width) / 2}] $site_width]
+
+# the descriptor queue moves west of its centred place, leaving 9 um for the west pass-through column, and
+# the ingress channel takes the rest. At 10 um that channel overflowed 484 tracks after the registered
+# write port filled it (runs/route-3.rst); every macro east of it keeps its place, so the traversal does not move.
+set pass_strip 9.0
 set north_bottom $core_y2
 foreach {inst orient gap} $row {
   set y [expr {$core_y2 - [macro_height $inst] - 0.048}]
-  put_macro $inst $x $y $orient
+  if {$inst eq $descriptor_queue} {
+    put_macro $inst [snap [expr {$core_x1 + $pass_strip}] $site_width] $y $orient
+    set x [expr {$x + [macro_width $inst] + $gap}]
+  } else {
+    put_macro $inst $x $y $orient
+    set x [expr {[[$inst getBBox] xMax] / double($dbu) + ($gap eq "" ? 0 : $gap)}]
+  }
   if {[[$inst getBBox] yMax] > [$core yMax]} { error "[$inst getName] stands above the core" }
   set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin] / double($dbu))}]
   if {$inst eq $job_low} { set spine_x [expr {([[$inst getBBox] xMax] / double($dbu)) + $spine_channel / 2}] }
-  set x [expr {[[$inst getBBox] xMax] / double($dbu) + ($gap eq "" ? 0 : $gap)}]
 }
-puts $report [format "north row %.2f um wide with channels, spine at x %.2f" $row_width $spine_x]
+set ingress_channel [expr {([[$job_low getBBox] xMin] - [[$descriptor_queue getBBox] xMax]) / double($dbu)}]
+puts $report [format "north row %.2f um wide with channels, ingress channel %.2f um, spine at x %.2f" \
+  [expr {$row_width + $ingress_channel - $job_gap}] $ingress_channel $spine_x]
 
 # leaf queue on the south edge under the spine, pins facing a channel
 set leaf_gap 10.0
@@ -115,6 +127,23 @@ set halo 2.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setHalo [um $halo] [um $halo] [um $halo] [um $halo] 0 }
 }
+# soft blockages beside the pin edges of the 64x256 RAMs keep global placement out and leave the legalizer
+# room there: their inputs need 50 ps of hold at every corner, and the hold buffers of the third pass
+# were thrown up to 44 um from these pins (runs/route-3.rst)
+set pin_strip 2.16
+foreach inst [list $descriptor_queue $job_low $job_high] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] + [um $halo]}]
+  } else {
+    set x1 [expr {[$box xMin] - [um $halo] - [um $pin_strip]}]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [expr {[$box yMin] - [um $halo]}] [expr {$x1 + [um $pin_strip]}] [$box yMax]]
+  $blockage setSoft
+  puts $report [format "soft blockage at the pins of %s: %.2f um wide, %.2f um high" [$inst getName] $pin_strip \
+    [expr {([$box yMax] - [$box yMin]) / double($dbu) + $halo}]]
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
