@@ -14,6 +14,16 @@ set_dont_use [get_lib_cells */HB*]
 # so it moves 40% of the way from out_valid to in_ready, which has 90 ps more. The fabric one moves
 # between the two pass-through columns, below the north row. Held in a placement region instead, they
 # crashed the detailed placer once repair had run.
+proc ports {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  return $names
+}
+
+proc is_flop {inst} { return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] }
+
 proc pin_centre {name} {
   set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
   return [list [$box xCenter] [$box yCenter]]
@@ -41,6 +51,35 @@ foreach inst [$block getInsts] {
   }
 }
 move_cells {u_sync_fabric.*} [[$block getCoreArea] xCenter] [expr {$north_bottom - 8 * [$block getDbUnitsPerMicron]}]
+
+# the west pass-through column. Global placement pushed 41 of its flops up to 105 um east along the north
+# row's channels, where the fabric tree gave them leaves 80 ps earlier than the column's. Each first-stage
+# flop and the gates between it and its map_in pin go back to the west edge at the pin's height.
+proc cells_to_flop {net depth} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lappend cells $inst
+    if {[is_flop $inst] || $depth == 0} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend cells {*}[cells_to_flop [$output getNet] [expr {$depth - 1}]] }
+    }
+  }
+  return $cells
+}
+
+set column_x [expr {[[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron]}]
+set column 0
+foreach name [ports map_in*] {
+  set y [lindex [pin_centre $name] 1]
+  foreach cell [cells_to_flop [[$block findBTerm $name] getNet] 3] {
+    $cell setLocation [expr {int($column_x)}] [expr {int($y)}]
+    if {[is_flop $cell]} { incr column }
+  }
+}
+if {$column != [llength [ports map_in*]]} { error "west pass-through column: $column flops traced from map_in" }
+puts "west pass-through column: $column flops and the gates ahead of them moved to the west edge"
 
 # a buffer at every data port, so that the ports see one known cell
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
