@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
 }
 legalize eco
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# legalizing the new cells cost 380 ps of setup in the first pass, so what is left is repaired by Vt swaps
+# alone, which keep every cell's footprint and need no placement
+set legal_timing [timing_lines]
+repair_timing -setup -sequence vt_swap -max_iterations $setup_iterations -verbose
 global_connect
 
 # nets whose pins changed or moved lose their wires and are routed again
@@ -98,5 +103,6 @@ write_stage_report eco [list \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7"] \
   "timing before the fixes, extracted" $routed_timing \
-  "timing after the fixes (setup capped at $setup_iterations iterations, hold margin $hold_margin ps), extracted" [timing_lines] \
+  "timing after the fixes and legalization (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" $legal_timing \
+  "timing after footprint-keeping swaps and routing, extracted" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
