@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
 legalize eco
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# legalizing the new cells cost 380 ps of setup in the first pass, so what is left is repaired by Vt swaps
-# alone, which keep every cell's footprint and need no placement
+# in the first pass setup repair reached +0.09 ps here, and hold repair and legalization took it to -1,057.7,
+# so what is left after legalization is repaired by Vt swaps alone, which keep every footprint in place
 set legal_timing [timing_lines]
 repair_timing -setup -sequence vt_swap -max_iterations $setup_iterations -verbose
 global_connect
