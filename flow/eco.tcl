@@ -79,7 +79,24 @@ foreach net [$block getNets] {
   if {$touched} { incr rerouted }
 }
 global_route -end_incremental -allow_congestion -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# the router can find no access point on an untouched pin beside a new cell (DRT-1231, on an SI pin in this
+# pass): that cell's nets lose their wires too, and the route runs again
+set refused {}
+while {[catch { tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1] } message]} {
+  if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> name pin] || [llength $refused] >= 10} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "DRT-1231 names $name, which is not in the database" }
+  lappend refused $name/$pin
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 stage_done eco
 
@@ -96,6 +113,7 @@ write_stage_report eco [list \
   "changes" [list \
     "cells added or resized: [llength $changed]" \
     "nets routed again: $rerouted" \
+    "pins without access point, their cells' nets routed again: [expr {[llength $refused] ? [join $refused {, }] : {none}}]" \
     [slvt_line $block]] \
   "routing" [list \
     "router violations: $violations (eco_drc.rpt)" \
