@@ -27,34 +27,32 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [pins_of $net]
 }
 
-# last fixes on the extracted database: slew and capacitance, then the remaining setup and hold endpoints
+# last fixes on the extracted database, by Vt swaps alone. The kit's Vt flavours share every footprint and
+# pin shape, so a swap needs neither placement nor routing. In the fourth pass a full repair (113 new cells,
+# legalized up to 26.8 um among locked neighbours) left the incremental route at 70 violations, 36 of them
+# shorts, through 64 iterations (runs/route-4.rst).
+set setup_iterations 300
 set_route_layers
 global_route -start_incremental
-repair_design
-set setup_iterations 300
-set hold_margin 10
-repair_timing -setup -max_iterations $setup_iterations -verbose
-repair_hold $hold_margin
+repair_timing -setup -sequence vt_swap -max_iterations $setup_iterations -verbose
 
-# only new and resized cells may move while they are legalized
+# cells whose master changed in more than its Vt flavour
+proc footprint {master} { return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""] }
 set changed {}
-set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    if {[footprint [lindex [dict get $cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+    }
   }
 }
-legalize eco
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# in the first pass setup repair reached +0.09 ps here, and hold repair and legalization took it to -1,057.7,
-# so what is left after legalization is repaired by Vt swaps alone, which keep every footprint in place
-set legal_timing [timing_lines]
-repair_timing -setup -sequence vt_swap -max_iterations $setup_iterations -verbose
+if {[llength $changed]} { error "Vt swaps changed [llength $changed] cells in more than their flavour" }
 global_connect
 
 # nets whose pins changed or moved lose their wires and are routed again
@@ -67,7 +65,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set before [expr {[dict exists $cells [$inst getName]] ? [dict get $cells [$inst getName]] : {}}]
-      if {[lindex $before 1] ne [$inst getLocation] || [lindex $before 0] ne [[$inst getMaster] getName]} {
+      if {[lindex $before 1] ne [$inst getLocation] || [footprint [lindex $before 0]] ne [footprint [[$inst getMaster] getName]]} {
         set touched 1
         break
       }
@@ -83,7 +81,8 @@ global_route -end_incremental -allow_congestion -verbose
 # the router can find no access point on an untouched pin beside a new cell (DRT-1231, on an SI pin in this
 # pass): that cell's nets lose their wires too, and the route runs again
 set refused {}
-while {[catch { tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1] } message]} {
+set violations "none routed again, detailed routing's wires stand"
+while {$rerouted && [catch { tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1] } message]} {
   if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> name pin] || [llength $refused] >= 10} {
     error $message
   }
@@ -97,7 +96,7 @@ while {[catch { tee -variable route_log [list detailed_route -output_drc $report
     incr rerouted
   }
 }
-set violations [drt::detailed_route_num_drvs]
+if {$rerouted} { set violations "[drt::detailed_route_num_drvs] (eco_drc.rpt)" }
 stage_done eco
 
 lassign [trunk_layer_misses $block wires {clk_core clk_fabric}] trunk_nets leaf_nets trunk_misses
@@ -111,16 +110,15 @@ extract_to $build/eco.spef
 read_built_constraints
 write_stage_report eco [list \
   "changes" [list \
-    "cells added or resized: [llength $changed]" \
+    "cells swapped to another Vt flavour: $swapped" \
     "nets routed again: $rerouted" \
     "pins without access point, their cells' nets routed again: [expr {[llength $refused] ? [join $refused {, }] : {none}}]" \
     [slvt_line $block]] \
   "routing" [list \
-    "router violations: $violations (eco_drc.rpt)" \
+    "router violations: $violations" \
     "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7"] \
   "timing before the fixes, extracted" $routed_timing \
-  "timing after the fixes and legalization (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" $legal_timing \
-  "timing after footprint-keeping swaps and routing, extracted" [timing_lines] \
+  "timing after the Vt swaps (setup capped at $setup_iterations iterations), extracted" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
