@@ -34,7 +34,7 @@ foreach net [$block getNets] {
 set setup_iterations 300
 set_route_layers
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -max_iterations $setup_iterations -verbose
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -max_iterations $setup_iterations -verbose
 
 # cells whose master changed in more than its Vt flavour
 proc footprint {master} { return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""] }
@@ -52,7 +52,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $changed]} { error "Vt swaps changed [llength $changed] cells in more than their flavour" }
+if {[llength $changed]} {
+  set names {}
+  foreach inst [lrange $changed 0 4] {
+    set name [$inst getName]
+    lappend names "$name [expr {[dict exists $cells $name] ? [lindex [dict get $cells $name] 0] : {new}}] -> [[$inst getMaster] getName]"
+  }
+  error "Vt swaps changed [llength $changed] cells in more than their flavour: [join $names {, }]"
+}
 global_connect
 
 # nets whose pins changed or moved lose their wires and are routed again
