@@ -52,13 +52,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $changed]} {
-  set names {}
-  foreach inst [lrange $changed 0 4] {
-    set name [$inst getName]
-    lappend names "$name [expr {[dict exists $cells $name] ? [lindex [dict get $cells $name] 0] : {new}}] -> [[$inst getMaster] getName]"
-  }
-  error "Vt swaps changed [llength $changed] cells in more than their flavour: [join $names {, }]"
+# the swap may also take another drive strength of the same function (NAND2x1 to NAND2xp67); such a cell
+# keeps its new flavour at its old size, so that every footprint stays
+set resized 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} { error "Vt swaps added cell $name" }
+  regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour
+  set target [footprint [lindex [dict get $cells $name] 0]]_ASAP7_75t_$flavour
+  set master [[ord::get_db] findMaster $target]
+  if {$master eq "NULL"} { error "no master $target for $name" }
+  $inst swapMaster $master
+  incr resized
+  incr swapped
 }
 global_connect
 
@@ -117,7 +123,7 @@ extract_to $build/eco.spef
 read_built_constraints
 write_stage_report eco [list \
   "changes" [list \
-    "cells swapped to another Vt flavour: $swapped" \
+    "cells swapped to another Vt flavour: $swapped, of which $resized were given back their size" \
     "nets routed again: $rerouted" \
     "pins without access point, their cells' nets routed again: [expr {[llength $refused] ? [join $refused {, }] : {none}}]" \
     [slvt_line $block]] \
