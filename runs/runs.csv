@@ -18,3 +18,8 @@ route-2a,2026-12-24,4e46df5 RTL with flow 56b495e,12,detailed placement (crashed
 route-2,2026-12-24,4e46df5 RTL with flow 6c931bc,12,clock tree (skew 167.5 ps at SS); global route stopped by hand,86993,-77.8 after placement; -98.7 after the tree,-71.41 after placement,+11.8 SS / +2.0 FF after the tree,13 tracks after the first route,not run,not recorded,runs/route-2.rst
 route-2-cts-trial,2026-12-24,4e46df5 RTL with flow ca86cf7 on route-2's placement,4,clock tree (spread 59.9 ps at SS),86993,-300.7 after legalization (-63.6 before),-5.71,-13.7 at FF,not run,not run,not recorded,runs/route-2.rst
 route-3,2026-12-24,4e46df5 RTL with flow dbede9c,8,global route (stopped in repair: setup -686 ps and hold -247.7 ps with global-route parasitics),86993,-13.5 after placement; -100.7 after the tree (-2.6 before legalization),-0.38 after the tree,+17.1 SS / +4.5 FF after the tree,484 tracks after the first route,not run,not recorded,runs/route-3.rst
+route-4-probe,2026-12-24,4e46df5 RTL with flow 6d56abc,8,clock tree (clk_fabric spread 80.9 ps at SS; 25 port registers beyond 50 ps); stopped in global route,86993,-28.1 after placement; 0.1 after the tree,-0.21 after placement,+22.1 SS / +8.4 FF after the tree,0 tracks after the first route,not run,not recorded,runs/route-4.rst
+route-4-gr,2026-12-24,4e46df5 RTL with flow b1f785c,8,global route with repair,86993,-62.5 at SS with global-route parasitics,-2.29,+26.5 SS / -3.3 FF,0,not run,not recorded,runs/route-4.rst
+route-4-dr,2026-12-24,4e46df5 RTL with flow b1f785c,8,detailed route,86993,-76.3 at SS extracted,-1.67,+21.9 SS / +4.9 FF,0,0 router violations,not recorded,runs/route-4.rst
+route-4-eco1,2026-12-25,4e46df5 RTL with flow 422d444,8,ECO stage with full repair (70 router violations after 64 iterations; stopped),86993,not measured,not measured,not measured,0,70 router violations (36 shorts),not recorded,runs/route-4.rst
+route-4-eco,2026-12-25,4e46df5 RTL with flow 5cb7447,8,ECO stage with Vt swaps only,86993,-15.7 at SS extracted,-0.08,+22.0 SS / +4.9 FF,0,0 (no net routed again),not recorded,runs/route-4.rst

@@ -1,0 +1,151 @@
+==========================
+Fourth routing pass
+==========================
+
+The fourth pass runs the frozen RTL (4e46df5) under ``make signoff`` at twelve threads, from synthesis on a new machine with an empty build folder. The stages through detailed routing are those of commit b1f785c, and the ECO stage and everything after it those of commit 5cb7447, which changed only flow/eco.tcl. Stopped runs were started again with the same target, and make kept each stage whose inputs had not changed. It answers the two open fixes of the third pass (runs/route-3.rst): room at the ingress corner, which had overflowed in global routing, and room for the hold buffers that legalization had thrown up to 44 um after every clock-tree run.
+
+Floorplan
+=========
+
+The descriptor-queue macro moved west, from 19.6 um to 9 um from the core's west edge, and the ingress channel between it and the lower job-table macro widened from 10 to 19.5 um. Every macro east of the channel kept its place, so the spine and the traversal did not move. In an earlier trial a 20 um channel with the whole row re-centred had cost 72 ps in the traversal unit. A soft placement blockage 2.16 um wide now stands outside the halo at the pin edge of each 64x256 RAM. Global placement left all three empty except for the row-end tap cells (186, 187 and 202 cells, 5.6 to 7.1 of 105.4 um2 each, counted on the stage's database), and the legalizer may put hold buffers there.
+
+A global route of the detailed placement alone, at three threads outside the flow, left no overflow (4:24, 748,838 um of wire), where the third pass's first route had left 484 tracks.
+
+Pass-through column
+===================
+
+The first clock-tree run of this pass read a ``clk_fabric`` spread of 80.9 ps at SS, with 25 port registers more than 50 ps from the mean arrival:
+
+::
+
+    clk_fabric SS         139.7     220.6      80.9     199.8         -60.1       25
+
+Its earliest leaves clocked first-stage pass-through flops that global placement had put in the north row's channels, up to 105 um east of the west edge (12 flops at x 101 to 111 um on one leaf, 41 in all), since the narrower west strip no longer held the whole column. Detailed placement now moves each first-stage flop, and the two gates between it and its ``map_in`` pin, to the west edge at the pin's height before repair, and the legalizer spreads them in the strip. That run was stopped in global routing (its first route had no overflow either), and the stages from detailed placement were run again.
+
+Placement
+=========
+
+Detailed placement buffered 418 inputs and 341 outputs, and repair_design inserted 3,270 buffers on 858 nets, the scan enable among them. Setup repair ended at -26.2 ps before legalization, and at -28.1 ps after it (TNS -0.208 ns, reports/detail_place_timing.txt), with 25 failing endpoints on the scheduler's tickets, against -13.5 ps in the third pass. The ingress and the descriptor queue, the worst units of the third pass at global routing, had +261.6 and +296.5 ps. Legalization moved cells up to 16.9 um.
+
+Clock trees
+===========
+
+The stage took 967 s (reports/cts.txt, placement parasitics):
+
+::
+
+    clock arrival after repair (ps)
+      clock      corner    min_ps    max_ps spread_ps   mean_ps port_offset_ps   beyond
+      clk_core   SS         200.6     272.0      71.4     248.3         -40.8        0
+      clk_core   TT         157.5     215.0      57.6     195.2         -34.0        0
+      clk_core   FF         134.6     185.4      50.8     167.2         -30.4        0
+      clk_fabric SS         191.2     238.7      47.6     201.3          37.4        0
+
+    scan chains reordered over 1980 leaf groups
+    [INFO RSZ-0032] Inserted 2513 hold buffers.
+    max displacement           21.9 u
+
+    timing after repair, before legalization
+      SS                0.1         0.00          19.5         0.0
+    timing after repair and legalization
+      SS               -1.2        -0.01          25.7         0.0
+      FF              196.3         0.00           8.8         0.0
+    timing after a second setup repair and legalization
+      SS                0.0         0.00          25.7         0.0
+
+Legalizing the 2,513 hold buffers moved cells at most 21.9 um and cost 1.3 ps of setup, where the third pass lost 98 ps over 44 um. The stage's new second setup repair, capped at 300 iterations, closed the rest, and its legalization moved cells 0.4 um.
+
+Global routing
+==============
+
+The stage took 1,294 s and left no overflow, after the first route and after repair (reports/global_route.txt):
+
+::
+
+    overflow after the first route: 0 tracks
+    overflow after repair: 0 tracks
+    trunk guides below M5 away from the net's pins: 7
+
+    timing with global-route parasitics, before repair
+      SS             -220.4       -33.92         -14.8       -14.8
+      FF               16.4         0.00         -30.4      -746.2
+    timing after repair (setup capped at 500 iterations, hold margin 10 ps)
+      SS              -62.5        -2.29          26.5         0.0
+      TT              119.2         0.00          14.9         0.0
+      FF              154.9         0.00          -3.3        -3.3
+
+    [INFO RSZ-0032] Inserted 200 hold buffers.
+    max displacement           31.7 u
+
+Repair converged this time. The worst setup endpoints are the scheduler's tickets (-57.4 ps at the end of setup repair, 76 endpoints); the descriptor queue's write port, the worst path of the third pass at this stage, no longer appears among them. The legalization of the 200 hold buffers and the setup repair's cells moved cells up to 31.7 um.
+
+With global-route parasitics the ``clk_core`` arrivals spread 86.0 ps at SS, above the 80 ps limit. A listing of every sink's arrival on the stage's database shows two outliers: the two flops of one leaf net in the descriptor queue (``tail_q[2]`` and ``tail_q[4]``) at 288.4 ps, 11 ps after the next latest sink, and at the early end the flops behind the write port's clock gate at 202.4 ps. Without the two late flops the spread is 75.1 ps. The figure that counts is the routed one of the project's clock check.
+
+Detailed routing
+================
+
+The router took 2,872 s at twelve threads (the stage 3,430 s) and ended with no violation (reports/detail_route.txt):
+
+::
+
+    router violations: 0 (detail_route_drc.rpt)
+    trunk wires below M5 away from the net's pins: 152
+    wire shapes on M6 and M7: 25824, on a reserved track: 0
+
+    timing with extracted parasitics
+      corner   setup_wns_ps setup_tns_ns   hold_wns_ps hold_tns_ps
+      SS              -76.3        -1.67          21.9         0.0
+      TT               89.6         0.00          14.3         0.0
+      FF              147.7         0.00           4.9         0.0
+
+    clock arrival (ps)
+      clk_core   SS         199.3     273.7      74.4     242.7         -38.1        0
+      clk_fabric SS         168.2     224.5      56.3     195.0          29.5        0
+
+Setup came out 13.8 ps worse than at global routing, against 52 ps worse in the first pass. Hold is met at every corner. The extracted ``clk_core`` spread is 74.4 ps at SS, inside the 80 ps limit, and no port register lies beyond sign-off's port-skew bound. The seven trunk guide shapes below M5 of global routing (one short net between two tree buffers in adjacent gcells) grew into 152 wire shapes below M5 away from the pins.
+
+ECO stage
+=========
+
+The stage's first run on the routed database repaired setup to +0.09 ps, inserted 58 hold buffers and legalized them (26.8 um at most), after which the new Vt-swap step found no setup violation. The incremental detailed route then stopped in its second optimization iteration:
+
+::
+
+    [ERROR DRT-1231] Pin u_traversal.u_loop.bound\[275\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 82 DRT-1231
+
+The pin's net had not been touched. A new cell legalized beside its flop changed the flop's pin access. The stage now reads the router's log for this error, removes the wires of every net on the named cell and routes again, up to ten times, and names the pins in its report.
+
+The second run of the stage got past that pin: with its cell's nets rerouted the router went on, but it had reached 70 violations in the first optimization iteration of both runs and ended with them after 64 iterations (reports/eco_drc.rpt of that run):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 2670.
+    [INFO DRT-0199]   Number of violations = 70.
+    ...
+      36 violation type: Short
+      13 violation type: Metal Spacing
+      13 violation type: Lef58EolKeepOut
+       5 violation type: Lef58CutSpacingTable
+       3 violation type: Lef58SpacingEndOfLine
+
+The shorts lie between signal nets on M2 and M3 across the core, where the 113 new and resized cells had been legalized among locked neighbours. That run was stopped before finish. The ECO stage now makes Vt swaps alone: the kit's L, R and SL cells share every footprint and pin shape (compared in the three LEF files, 212 cells each), so a swap needs neither placement nor routing, and the routed wires stand. What the full repair would have fixed, slew and capacitance on 44 nets and a 10 ps hold margin, is left to sign-off's figures below.
+
+Two more runs of the Vt-swap stage stopped on its own check that no cell changes more than its flavour: the repair's pin swaps and last-gasp sizing, and then swaps such as NAND2x1_ASAP7_75t_L to NAND2xp67_ASAP7_75t_SL (83 cells), which change the footprint. The stage now skips pin swaps and the last gasp, and gives such a cell its new flavour at its old size. Its final run took 590 s (reports/eco.txt):
+
+::
+
+    cells swapped to another Vt flavour: 463, of which 83 were given back their size
+    nets routed again: 0
+    SLVT cells 8466 of 95627 (8.9%)
+
+    timing before the fixes, extracted
+      SS              -76.3        -1.67          21.9         0.0
+      TT               89.6         0.00          14.3         0.0
+      FF              147.7         0.00           4.9         0.0
+    timing after the Vt swaps (setup capped at 300 iterations), extracted
+      SS              -15.7        -0.08          22.0         0.0
+      TT              114.8         0.00          14.3         0.0
+      FF              147.6         0.00           4.9         0.0
+
+The swaps took setup from -76.3 to -15.7 ps at SS with no new wire. The remaining endpoints are the scheduler's tickets.
