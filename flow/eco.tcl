@@ -20,7 +20,11 @@ foreach inst [$block getInsts] {
 # pin shape, so a swap needs neither placement nor routing. In the fourth pass a full repair (113 new cells,
 # legalized up to 26.8 um among locked neighbours) left the incremental route at 70 violations, 36 of them
 # shorts, through 64 iterations (runs/route-4.rst).
+# the global router must be open while cells change, or its database callback crashes on the first swap; it is
+# never closed, since closing it took the wires off every net that a swap had touched
 set setup_iterations 300
+set_route_layers
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -max_iterations $setup_iterations -verbose
 
 # cells whose master changed in more than its Vt flavour
@@ -55,8 +59,8 @@ foreach inst $changed {
 }
 global_connect
 
-# a swap inside an incremental global route took the wires off 1,047 nets of the swapped cells in the
-# fourth pass, so the stage routes nothing and checks that every net with two or more pins keeps its wire
+# in the fourth pass the end of the incremental route took the wires off 1,047 nets of the swapped cells,
+# so the stage checks that every net with two or more pins keeps its wire
 set unwired {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

@@ -149,3 +149,17 @@ Two more runs of the Vt-swap stage stopped on its own check that no cell changes
       FF              147.6         0.00           4.9         0.0
 
 The swaps took setup from -76.3 to -15.7 ps at SS with no new wire. The remaining endpoints are the scheduler's tickets.
+
+First sign-off run
+==================
+
+Finish placed 483,020 fillers, and the views were written one corner a session. The sign-off run on that database was stopped after 921 s, once its LVS and parasitics checks had failed:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 751 s
+            fail opens: 1047 of 97204 nets open: net5808 (hold5824/Y on M1 at 2.009 147.726 um does not reach input286/A), ...
+    FAIL  parasitics   0 of 3 items passed, 874 s
+            fail SS: 1047 of 96940 loaded nets have no or partial parasitics (unrouted or open?): net288, net291, ...
+
+A count of the signal nets with two or more pins and no wire gave 0 on the detailed-routing database and 1,047 on the ECO stage's. The stage had run the swaps inside an incremental global route, which marks the nets of every swapped cell for rerouting, and took their wires off when it ended, with no detailed route to follow. The stage now makes the swaps outside any routing step and fails if a net with two or more pins has no wire. The stage's timing figures above come from that run, whose extraction left those nets without parasitics, so they are optimistic; the run after the fix gives them again below. Until it was stopped, the run also passed structure (7 of 7, with the listed constant outputs and unread inputs), grid, equivalence, coverage, mutants, crossings, gate-level simulation, macros, corners and power, and its slack check found hold met in both modes.

@@ -2,30 +2,21 @@
 
 Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator. For each job, one oriented bounding box that covers a robot link over a trajectory segment, it walks an octree of the workspace depth-first in Z-order and returns every leaf that the box may overlap, as records of a 24-bit Morton key and an 8-bit leaf mask. Jobs arrive on a 128-bit valid/ready stream and records leave on a 64-bit stream. A 272-bit map-update bus passes through on its own clock. The block is one flat level, `voxelizer`, for ASAP7 at 1.1 GHz with ten SRAM macros, and the chip carries four copies.
 
-![Routed layout of the first pass](doc/images/route-1-layout.png)
+![Routed layout of the fourth pass](doc/images/route-4-layout.png)
 
-Routed layout of the first pass (RTL daad15c), routing layers M2 to M7 from the GDS: the eight front macros under the north row's wires, the leaf-queue pair on the south edge, and the cells in the middle band. Drawn by flow/layout_picture.py.
+Routed layout of the fourth pass (frozen RTL 4e46df5, flow 5cb7447), routing layers M2 to M7 from the GDS: the descriptor queue at the north-west corner beside the widened ingress channel, the job-table macros across the spine channel and the five stack macros along the north edge, the leaf-queue pair on the south edge, and the cells in the middle band. Drawn by flow/layout_picture.py.
 
 ## Status
 
-The block is not signed off. The first pass has run the whole flow to GDS: synthesis, scan (16 chains), floorplan, power grid, placement, clock trees, global and detailed routing, the ECO stage, fill, GDS and the hand-off views. The sign-off command ran on it in both modes and ended `SIGNOFF FAIL`, with 23 checks passing, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, bench, coverage and mutants, and structure, ir, slack, clocks and electrical failing (runs/route-1.rst, excerpt in runs/route-1-signoff.txt). Every miss stands in signoff/pending with its figure.
+The block is not signed off. RTL freeze is declared at commit 4e46df5, and the outline follows from the frozen design (doc/plan.rst, Floorplan): a core of 236.628 by 147.960 um (1.599:1, 35,011.5 um2) in a die of 238.788 by 150.120 um (35,846.9 um2), with 86,993 cells after scan and ten macros at 52.0%. From here an RTL change needs a reason from a report, a review or a failing test.
 
-RTL freeze is declared at commit 4e46df5. The two RTL changes that the routed pass called for are in it: the descriptor queue registers its macro's write port, since 135 of the 222 failing endpoints at SS were that macro's pins, and it registers only the 162 bits that ingress sets. The outline follows from the frozen design (doc/plan.rst, Floorplan): a core of 236.628 by 147.960 um (1.599:1, 35,011.5 um2) in a die of 238.788 by 150.120 um (35,846.9 um2), with 86,993 cells after scan and ten macros at 52.0%. From here an RTL change needs a reason from a report, a review or a failing test.
+The fourth pass (runs/route-4.rst) ran `make signoff` on the frozen RTL from synthesis to GDS, the hand-off views, the sign-off command in both modes and every own check. Its floorplan moves the descriptor-queue macro west and widens the ingress channel from 10 to 19.5 um, which removed the global-route overflow of the third pass, and soft blockages at the 64x256 RAM pins leave room for their hold buffers. Detailed placement keeps the west pass-through column at the west edge. The ECO stage makes Vt swaps alone, since a full repair left the incremental route with 70 violations. SIGNOFF_SUMMARY
 
 Open:
 
-- Setup: -1,057.7 ps at SS in the first pass, 222 endpoints. The third pass (frozen RTL, flow of commit dbede9c) reached -13.5 ps after placement and -2.6 ps after the clock tree's repair, but -100.7 ps once its 3,442 hold buffers were legalized, with cells moved up to 44 um (runs/route-3.rst). 1,585 of those buffers drove SI pins, every one between flops of different clock leaf nets. Commit a35a2a3 reorders the chains by leaf net after the tree, which in a trial on the same placement cut the hold buffers to 2,379 (222 on SI pins), but legalization still moved cells 43 um and setup fell from -1.7 to -257.3 ps. Room for hold buffers at the crowded channels is the open fix. The third pass's first global route left 484 tracks of overflow, 354 of its 396 congested gcells over the descriptor-queue macro, the ingress channel and the lower job-table macro's west edge, which the registered write port has filled further. Repair with global-route parasitics did not converge (setup -686 ps on the write port's inputs, hold -247.7 ps on ingress scan inputs) and the pass was stopped there, before detailed routing. Room at the ingress channel, by a wider channel or a moved descriptor-queue macro, is the next floorplan change.
-- Hold: -7.8 ps at FF on one frame-stack macro data pin in the first pass.
-- Slew and capacitance: in the first pass, 11,614 scan-enable pins at 400 ps, 7 to 8 HB1xp67 wire buffers over their capacitance limit and 13 ports without a buffer. The flow now buffers `scan_en` and every data port and keeps HB cells for hold repair; sign-off has not run on a database built so.
-- Clock slew: 77.5 ps at TT on 42 clock pins against 60 in the first pass. Six were SRAM clock pins, whose buffers now stand midway between feed and pin; the clock slew of the third pass's tree has not been measured.
-- Static IR drop: 8.16% on VDD and 7.67% on VSS against 3% in the first pass, worst at the frame-stack register files. The grid of commit 7e9ccec gives the small macros M5 straps of their own, placed from their supply pins, and passes the grid stage's checks on the frozen floorplan, for an estimated 2.37% and 2.60% (runs/grid-2.rst). The third pass runs on it; sign-off's IR check has not. Sign-off's IR analysis adds the configuration's macro powers to each macro's Liberty power (9.05 mW for a register file, where the requirements state 3 mW), and the grid is designed against sign-off's figures (signoff/pending, macro_power).
-- The project's rule check finds 72 clock shapes above the leaf level off M5 to M7 in the first pass.
-- The ECO stage made timing worse in the first pass (-677.6 to -1,057.7 ps at SS), through HB1xp67 cells that repair_design chose as wire buffers; HB cells are now kept for hold repair.
-- The second pass (runs/route-2.rst) was stopped in global routing: its clock tree had 167.5 ps of spread, from SRAM clock buffers placed at their pins, which commit ca86cf7 corrected.
-- `make signoff` has not run from a clean checkout to its end. The first pass ran the routing stages' scripts by hand; the second and third run under make.
-- The lane stripes of the floorplan are not fenced.
+OPEN_ITEMS
 
-Figures come from the run named in each row. The first routed pass used RTL daad15c, with the routing stages of commits 035b494 (global and detailed routing, ECO) and 79c2cd3 (finish).
+Figures come from the run named in each row. The fourth pass used RTL 4e46df5 with the stages through detailed routing of commit b1f785c and the ECO stage and later of commit 5cb7447. The first routed pass used RTL daad15c.
 
 ## Targets and measured results
 
