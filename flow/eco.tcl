@@ -10,57 +10,38 @@ foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
 read_built_constraints
 set routed_timing [timing_lines]
 
-# what each cell was before the fixes
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # last fixes on the extracted database, by Vt swaps alone. The kit's Vt flavours share every footprint and
 # pin shape, so a swap needs neither placement nor routing. In the fourth pass a full repair (113 new cells,
 # legalized up to 26.8 um among locked neighbours) left the incremental route at 70 violations, 36 of them
 # shorts, through 64 iterations (runs/route-4.rst).
-# the global router must be open while cells change, or its database callback crashes on the first swap; it is
-# never closed, since closing it took the wires off every net that a swap had touched
-set setup_iterations 300
+exec openroad -no_splash -threads $::env(FLOW_THREADS) -exit $flow_dir/eco_swaps.tcl >@ stdout 2>@ stderr
+
+# each swap applied by hand keeps its wires; one that also took another drive strength of the same function
+# (NAND2x1 to NAND2xp67) keeps its new flavour at its old size, so that every footprint stays
+proc footprint {master} { return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""] }
 set_route_layers
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -max_iterations $setup_iterations -verbose
-
-# cells whose master changed in more than its Vt flavour
-proc footprint {master} { return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""] }
-set changed {}
 set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-    if {[footprint [lindex [dict get $cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
-      incr swapped
-    } else {
-      lappend changed $inst
-    }
-  }
-}
-# the swap may also take another drive strength of the same function (NAND2x1 to NAND2xp67); such a cell
-# keeps its new flavour at its old size, so that every footprint stays
 set resized 0
-foreach inst $changed {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} { error "Vt swaps added cell $name" }
-  regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour
-  set target [footprint [lindex [dict get $cells $name] 0]]_ASAP7_75t_$flavour
+set file [open $build/eco_swaps.txt]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} continue
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no cell $name for a Vt swap" }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $new -> flavour]} { error "$name: $new is not a kit cell" }
+  set target [footprint $old]_ASAP7_75t_$flavour
+  if {$target ne $new} { incr resized }
   set master [[ord::get_db] findMaster $target]
   if {$master eq "NULL"} { error "no master $target for $name" }
   $inst swapMaster $master
-  incr resized
   incr swapped
 }
+close $file
 global_connect
 
-# in the fourth pass the end of the incremental route took the wires off 1,047 nets of the swapped cells,
-# so the stage checks that every net with two or more pins keeps its wire
+# the resizer's own swaps took the wires off 1,047 nets in the fourth pass, so the stage checks that every
+# net with two or more pins keeps its wire
 set unwired {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

@@ -20,7 +20,7 @@ detail_route: global_route
 route: detail_route
 
 eco: detail_route
-	@$(STAGE) eco $(FLOW_BUILD)/eco.odb "$(FLOW_BUILD)/detail_route.stamp flow/eco.tcl flow/route_checks.tcl $(BACKEND)" \
+	@$(STAGE) eco $(FLOW_BUILD)/eco.odb "$(FLOW_BUILD)/detail_route.stamp flow/eco.tcl flow/eco_swaps.tcl flow/route_checks.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/eco.tcl
 
 finish: eco
