@@ -162,4 +162,4 @@ Finish placed 483,020 fillers, and the views were written one corner a session. 
     FAIL  parasitics   0 of 3 items passed, 874 s
             fail SS: 1047 of 96940 loaded nets have no or partial parasitics (unrouted or open?): net288, net291, ...
 
-A count of the signal nets with two or more pins and no wire gave 0 on the detailed-routing database and 1,047 on the ECO stage's. The stage had run the swaps inside an incremental global route, which marks the nets of every swapped cell for rerouting, and took their wires off when it ended, with no detailed route to follow. The stage now makes the swaps outside any routing step and fails if a net with two or more pins has no wire. The stage's timing figures above come from that run, whose extraction left those nets without parasitics, so they are optimistic; the run after the fix gives them again below. Until it was stopped, the run also passed structure (7 of 7, with the listed constant outputs and unread inputs), grid, equivalence, coverage, mutants, crossings, gate-level simulation, macros, corners and power, and its slack check found hold met in both modes.
+A count of the signal nets with two or more pins and no wire gave 0 on the detailed-routing database and 1,047 on the ECO stage's, the nets of the swapped cells, with no detailed route to follow. Made outside any routing step, the swaps crashed the next run of the stage (signal 11 in grt::GlobalRouter::addDirtyNet, called from dbInst::swapMaster through the router's database callback). With the incremental global route opened before them and never closed, the stage's new wire check stopped it: ``1047 nets lost their wires``. A test on the routed database showed that 50 swaps made by swapMaster alone, with the incremental route open, left every wire in place, so the resizer's own swap takes them off. The stage now lets the resizer choose the swaps in a session of its own (flow/eco_swaps.tcl), which writes them to a list, and applies the list by swapMaster to a fresh copy of the routed database. The stage's timing figures above come from that run, whose extraction left those nets without parasitics, so they are optimistic; the run after the fix gives them again below. Until it was stopped, the run also passed structure (7 of 7, with the listed constant outputs and unread inputs), grid, equivalence, coverage, mutants, crossings, gate-level simulation, macros, corners and power, and its slack check found hold met in both modes.
