@@ -71,5 +71,5 @@ write_stage_report eco [list \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7"] \
   "timing before the fixes, extracted" $routed_timing \
-  "timing after the Vt swaps (setup capped at $setup_iterations iterations), extracted" [timing_lines] \
+  "timing after the Vt swaps, extracted" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
