@@ -2,7 +2,7 @@
 Fourth routing pass
 ==========================
 
-The fourth pass runs the frozen RTL (4e46df5) under ``make signoff`` at twelve threads, from synthesis on a new machine with an empty build folder. The stages through detailed routing are those of commit b1f785c, and the ECO stage and everything after it those of commit 5cb7447, which changed only flow/eco.tcl. Stopped runs were started again with the same target, and make kept each stage whose inputs had not changed. It answers the two open fixes of the third pass (runs/route-3.rst): room at the ingress corner, which had overflowed in global routing, and room for the hold buffers that legalization had thrown up to 44 um after every clock-tree run.
+The fourth pass runs the frozen RTL (4e46df5) under ``make signoff`` at twelve threads, from synthesis on a new machine with an empty build folder. The stages through detailed routing are those of commit b1f785c, and the ECO stage and everything after it those of commit 6c4bd99, which changed only the ECO stage (flow/eco.tcl, flow/eco_swaps.tcl and its make rule). Stopped runs were started again with the same target, and make kept each stage whose inputs had not changed. It answers the two open fixes of the third pass (runs/route-3.rst): room at the ingress corner, which had overflowed in global routing, and room for the hold buffers that legalization had thrown up to 44 um after every clock-tree run.
 
 Floorplan
 =========
@@ -131,24 +131,7 @@ The second run of the stage got past that pin: with its cell's nets rerouted the
 
 The shorts lie between signal nets on M2 and M3 across the core, where the 113 new and resized cells had been legalized among locked neighbours. That run was stopped before finish. The ECO stage now makes Vt swaps alone: the kit's L, R and SL cells share every footprint and pin shape (compared in the three LEF files, 212 cells each), so a swap needs neither placement nor routing, and the routed wires stand. What the full repair would have fixed, slew and capacitance on 44 nets and a 10 ps hold margin, is left to sign-off's figures below.
 
-Two more runs of the Vt-swap stage stopped on its own check that no cell changes more than its flavour: the repair's pin swaps and last-gasp sizing, and then swaps such as NAND2x1_ASAP7_75t_L to NAND2xp67_ASAP7_75t_SL (83 cells), which change the footprint. The stage now skips pin swaps and the last gasp, and gives such a cell its new flavour at its old size. Its final run took 590 s (reports/eco.txt):
-
-::
-
-    cells swapped to another Vt flavour: 463, of which 83 were given back their size
-    nets routed again: 0
-    SLVT cells 8466 of 95627 (8.9%)
-
-    timing before the fixes, extracted
-      SS              -76.3        -1.67          21.9         0.0
-      TT               89.6         0.00          14.3         0.0
-      FF              147.7         0.00           4.9         0.0
-    timing after the Vt swaps (setup capped at 300 iterations), extracted
-      SS              -15.7        -0.08          22.0         0.0
-      TT              114.8         0.00          14.3         0.0
-      FF              147.6         0.00           4.9         0.0
-
-The swaps took setup from -76.3 to -15.7 ps at SS with no new wire. The remaining endpoints are the scheduler's tickets.
+Two more runs of the Vt-swap stage stopped on its own check that no cell changes more than its flavour: the repair's pin swaps and last-gasp sizing, and then swaps such as NAND2x1_ASAP7_75t_L to NAND2xp67_ASAP7_75t_SL (83 cells), which change the footprint. The stage now skips pin swaps and the last gasp, and gives such a cell its new flavour at its old size. Its next run reported -15.7 ps at SS, but that figure is optimistic, as the sign-off run below showed.
 
 First sign-off run
 ==================
@@ -163,3 +146,22 @@ Finish placed 483,020 fillers, and the views were written one corner a session. 
             fail SS: 1047 of 96940 loaded nets have no or partial parasitics (unrouted or open?): net288, net291, ...
 
 A count of the signal nets with two or more pins and no wire gave 0 on the detailed-routing database and 1,047 on the ECO stage's, the nets of the swapped cells, with no detailed route to follow. Made outside any routing step, the swaps crashed the next run of the stage (signal 11 in grt::GlobalRouter::addDirtyNet, called from dbInst::swapMaster through the router's database callback). With the incremental global route opened before them and never closed, the stage's new wire check stopped it: ``1047 nets lost their wires``. A test on the routed database showed that 50 swaps made by swapMaster alone, with the incremental route open, left every wire in place, so the resizer's own swap takes them off. The stage now lets the resizer choose the swaps in a session of its own (flow/eco_swaps.tcl), which writes them to a list, and applies the list by swapMaster to a fresh copy of the routed database. The stage's timing figures above come from that run, whose extraction left those nets without parasitics, so they are optimistic; the run after the fix gives them again below. Until it was stopped, the run also passed structure (7 of 7, with the listed constant outputs and unread inputs), grid, equivalence, coverage, mutants, crossings, gate-level simulation, macros, corners and power, and its slack check found hold met in both modes.
+
+The stage's final run took 880 s (reports/eco.txt):
+
+::
+
+    cells swapped to another Vt flavour: 463, of which 83 were given back their size
+    nets without wire: none
+    SLVT cells 8466 of 95627 (8.9%)
+
+    timing before the fixes, extracted
+      SS              -76.3        -1.67          21.9         0.0
+      TT               89.6         0.00          14.3         0.0
+      FF              147.7         0.00           4.9         0.0
+    timing after the Vt swaps, extracted
+      SS              -31.6        -0.40          21.9         0.0
+      TT              114.9         0.00          14.3         0.0
+      FF              147.7         0.00           4.9         0.0
+
+The swaps took setup from -76.3 to -31.6 ps at SS with no new wire. The remaining endpoints are the scheduler's tickets.

@@ -22,4 +22,5 @@ route-4-probe,2026-12-24,4e46df5 RTL with flow 6d56abc,8,clock tree (clk_fabric 
 route-4-gr,2026-12-24,4e46df5 RTL with flow b1f785c,8,global route with repair,86993,-62.5 at SS with global-route parasitics,-2.29,+26.5 SS / -3.3 FF,0,not run,not recorded,runs/route-4.rst
 route-4-dr,2026-12-24,4e46df5 RTL with flow b1f785c,8,detailed route,86993,-76.3 at SS extracted,-1.67,+21.9 SS / +4.9 FF,0,0 router violations,not recorded,runs/route-4.rst
 route-4-eco1,2026-12-25,4e46df5 RTL with flow 422d444,8,ECO stage with full repair (70 router violations after 64 iterations; stopped),86993,not measured,not measured,not measured,0,70 router violations (36 shorts),not recorded,runs/route-4.rst
-route-4-eco,2026-12-25,4e46df5 RTL with flow 5cb7447,8,ECO stage with Vt swaps only,86993,-15.7 at SS extracted,-0.08,+22.0 SS / +4.9 FF,0,0 (no net routed again),not recorded,runs/route-4.rst
+route-4-eco-open,2026-12-25,4e46df5 RTL with flow 5cb7447,8,ECO stage with Vt swaps only; finish; sign-off stopped (LVS: 1047 nets open),86993,-15.7 at SS (optimistic: open nets had no parasitics),-0.08,+22.0 SS / +4.9 FF,0,0 (no net routed again); 1047 open nets,not recorded,runs/route-4.rst
+route-4-eco,2026-12-25,4e46df5 RTL with flow 6c4bd99,8,ECO stage with Vt swaps applied by swapMaster,86993,-31.6 at SS extracted,-0.40,+21.9 SS / +4.9 FF,0,0 (no net routed again),not recorded,runs/route-4.rst

@@ -4,7 +4,7 @@ Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator
 
 ![Routed layout of the fourth pass](doc/images/route-4-layout.png)
 
-Routed layout of the fourth pass (frozen RTL 4e46df5, flow 5cb7447), routing layers M2 to M7 from the GDS: the descriptor queue at the north-west corner beside the widened ingress channel, the job-table macros across the spine channel and the five stack macros along the north edge, the leaf-queue pair on the south edge, and the cells in the middle band. Drawn by flow/layout_picture.py.
+Routed layout of the fourth pass (frozen RTL 4e46df5, flow 6c4bd99), routing layers M2 to M7 from the GDS: the descriptor queue at the north-west corner beside the widened ingress channel, the job-table macros across the spine channel and the five stack macros along the north edge, the leaf-queue pair on the south edge, and the cells in the middle band. Drawn by flow/layout_picture.py.
 
 ## Status
 
@@ -16,7 +16,7 @@ Open:
 
 OPEN_ITEMS
 
-Figures come from the run named in each row. The fourth pass used RTL 4e46df5 with the stages through detailed routing of commit b1f785c and the ECO stage and later of commit 5cb7447. The first routed pass used RTL daad15c.
+Figures come from the run named in each row. The fourth pass used RTL 4e46df5 with the stages through detailed routing of commit b1f785c and the ECO stage and later of commit 6c4bd99. The first routed pass used RTL daad15c.
 
 ## Targets and measured results
 
