@@ -165,3 +165,50 @@ The stage's final run took 880 s (reports/eco.txt):
       FF              147.7         0.00           4.9         0.0
 
 The swaps took setup from -76.3 to -31.6 ps at SS with no new wire. The remaining endpoints are the scheduler's tickets.
+
+Sign-off
+========
+
+The sign-off run in both modes took 1,900 s and ended ``SIGNOFF FAIL`` with 24 checks passing, slack, electrical and record failing, and ir and clocks open on their pending rows (excerpt in runs/route-4-signoff.txt):
+
+::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        35 of 38 items passed
+            fail setup/func/SS: -0.031591 ns (at least 0), map_in[261] to u_map.stage[261]$_SDFF_PP0_/D; 40 of 24077 endpoints miss, by 0.4007 ns in all
+    FAIL  electrical   7 of 15 items passed
+            fail slew/func/SS: 216 pins over; worst u_traversal._80160_/A 0.4009 ns (at most 0.32), u_map._1975_/A 0.3844 ns (at most 0.32)
+    OPEN  ir           1 of 2 items passed
+            fail drop/VDD: 3.5734 % (at most 3), 25 mV at clkbuf_leaf_9_clk_fabric (3.996, 147.69)
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 77.161 ps (at most 60), u_sync_fabric.reset$_DFF_P_/CLK; 2 of 11481 pins over
+    SIGNOFF FAIL voxelizer (not signed off): 24 passed; failed: slack, electrical, record; open: ir, clocks
+
+The slack check's failed items also included the pending rows for output setup and hold at FF, under which nothing failed any more; they, and the rows for capacitance and port buffers, are now removed. The record check failed because the figures moved from the first pass's (cell area 12,827 um2, wire length 630,670 um, setup -31.6 ps); the file has not been recorded again.
+
++-------------------------------+---------------------------+-----------------------------+
+| item                          | first pass (runs/route-1) | fourth pass                 |
++===============================+===========================+=============================+
+| setup at SS                   | -1,057.7 ps, 222 ends     | -31.6 ps, 40 ends           |
++-------------------------------+---------------------------+-----------------------------+
+| hold at FF                    | -7.8 ps                   | met (+4.9 ps)               |
++-------------------------------+---------------------------+-----------------------------+
+| slew pins over at SS          | 11,614                    | 216                         |
++-------------------------------+---------------------------+-----------------------------+
+| capacitance, port buffers     | 7 pins, 13 ports          | none                        |
++-------------------------------+---------------------------+-----------------------------+
+| clock slew at TT              | 77.5 ps, 42 pins          | 77.2 ps, 2 pins             |
++-------------------------------+---------------------------+-----------------------------+
+| IR drop VDD / VSS             | 8.16% / 7.67%             | 3.57% / within 3%           |
++-------------------------------+---------------------------+-----------------------------+
+| power                         | 123.0 mW                  | 123.5 mW                    |
++-------------------------------+---------------------------+-----------------------------+
+
+What it calls for
+=================
+
+- The west pass-through column: its input paths now hold the worst setup endpoint and high slew on its gates (u_map._1975_/A 434.3 ps at FF), and the worst VDD drop lies at its clock leaf in the north-west corner. The column, its input buffers and its clock leaf want a placement of their own at the west edge, repaired before routing.
+- The fabric reset synchronizer's clock slew: a leaf buffer at its place between the columns.
+- An ECO that can add cells and still route cleanly, for the remaining slew and setup.

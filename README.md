@@ -10,11 +10,19 @@ Routed layout of the fourth pass (frozen RTL 4e46df5, flow 6c4bd99), routing lay
 
 The block is not signed off. RTL freeze is declared at commit 4e46df5, and the outline follows from the frozen design (doc/plan.rst, Floorplan): a core of 236.628 by 147.960 um (1.599:1, 35,011.5 um2) in a die of 238.788 by 150.120 um (35,846.9 um2), with 86,993 cells after scan and ten macros at 52.0%. From here an RTL change needs a reason from a report, a review or a failing test.
 
-The fourth pass (runs/route-4.rst) ran `make signoff` on the frozen RTL from synthesis to GDS, the hand-off views, the sign-off command in both modes and every own check. Its floorplan moves the descriptor-queue macro west and widens the ingress channel from 10 to 19.5 um, which removed the global-route overflow of the third pass, and soft blockages at the 64x256 RAM pins leave room for their hold buffers. Detailed placement keeps the west pass-through column at the west edge. The ECO stage makes Vt swaps alone, since a full repair left the incremental route with 70 violations. SIGNOFF_SUMMARY
+The fourth pass (runs/route-4.rst) ran `make signoff` on the frozen RTL from synthesis to GDS, the hand-off views, the sign-off command in both modes and every own check. Its floorplan moves the descriptor-queue macro west and widens the ingress channel from 10 to 19.5 um, which removed the global-route overflow of the third pass, and soft blockages at the 64x256 RAM pins leave room for their hold buffers. Detailed placement keeps the west pass-through column at the west edge. The ECO stage makes Vt swaps alone, since a full repair left the incremental route with 70 violations. The sign-off command ended `SIGNOFF FAIL` with 24 checks passing, among them DRC, LVS, parasitics, routing, equivalence, gate-level simulation, crossings, structure, bench, coverage and mutants; slack, electrical and record failed, and ir and clocks stayed open on their pending rows (runs/route-4.rst, excerpt in runs/route-4-signoff.txt). Every miss stands in signoff/pending with its figure.
 
 Open:
 
-OPEN_ITEMS
+- Setup: -31.6 ps at SS at sign-off, 40 of 24,077 endpoints (0.40 ns in all), worst on the west pass-through column's input path (`map_in[261]`), then the scheduler's slot tickets. Detailed routing left -76.3 ps, and the ECO stage's 463 Vt swaps took it to -31.6. Hold is met in both modes.
+- Slew: 216 pins over the limit at SS, 94 at TT and 143 at FF, worst 400.9 ps at SS against 320, among them the west pass-through column's gates. The ECO stage makes Vt swaps alone, because its full repair (electrical, setup and hold, 113 new cells) left the incremental route with 70 violations, 36 of them shorts, so these nets were not repaired after routing.
+- Static IR drop: VDD 3.57% (25 mV) against 3%, worst at the `clk_fabric` leaf buffer in the north-west corner; VSS is within its limit.
+- Clock slew: 77.2 ps at TT against 60 on the two flops of the fabric reset synchronizer.
+- The record check fails because the figures moved from the first pass's; runs/signoff.csv has not been recorded again.
+- The project's rule check finds 86 clock shapes above the leaf level off M5 to M7 in the fourth pass (`make check-rules`), short jogs on M2 to M4 just beyond its pin-access reach; padding, reserved tracks and routing pass.
+- The ECO stage's own repair with new cells does not route cleanly; it is reduced to Vt swaps until that is solved.
+- `make signoff` ran to its end on an empty build folder in the fourth pass, but in ten invocations, restarted after fixes to the stage scripts, with make keeping each stage whose inputs had not changed; it has not run uninterrupted from a clean checkout.
+- The lane stripes of the floorplan are not fenced.
 
 Figures come from the run named in each row. The fourth pass used RTL 4e46df5 with the stages through detailed routing of commit b1f785c and the ECO stage and later of commit 6c4bd99. The first routed pass used RTL daad15c.
 
@@ -22,23 +30,23 @@ Figures come from the run named in each row. The fourth pass used RTL 4e46df5 wi
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup -1,057.7 ps at SS (TNS -30.55 ns, 222 endpoints), -581.1 at TT, -327.9 at FF; hold -7.8 ps at FF; shift mode: setup met, hold -7.8 ps at FF; out_valid -126.9 ps at SS | first routed pass, sign-off run (runs/route-1-signoff.txt) |
-| port skew | sign-off's port-skew limits | clk_core 39.0 ps at SS (limit 45.5), clk_fabric 23.9 ps (limit 50) | first routed pass, sign-off run |
+| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup -31.6 ps at SS (TNS -0.40 ns, 40 of 24,077 endpoints); hold met in both modes (+4.9 ps at FF in the flow's extraction); output and input budgets met | fourth routed pass, sign-off run (runs/route-4-signoff.txt) |
+| port skew | sign-off's port-skew limits | pass; clk_core 38.1 ps at SS (limit 45.5), clk_fabric 29.0 ps (limit 50) in the flow's extraction | fourth routed pass, sign-off run and reports/finish.txt |
 | clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 71.6 ps and 297.7 ps at SS, 61.2 and 237.2 at TT; clk_fabric 54.4 and 271.4 at SS, 55.3 and 242.2 at TT | first routed pass, `make check-clocks` as of bda8652 (runs/route-1-checks.txt) |
-| clock slew | sign-off's 60 ps at TT | 77.5 ps, 42 of 11,312 clock pins over | first routed pass, sign-off run |
+| clock slew | sign-off's 60 ps at TT | 77.2 ps, 2 of 11,481 clock pins over (fabric reset synchronizer) | fourth routed pass, sign-off run |
 | node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
 | size | about 48,000 placed cells, ten SRAM macros | 86,993 cells after scan with `LANES` = 8 on the frozen RTL; 95,154 placed in the first pass with taps, tree and repair buffers; ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | second pass, floorplan stage; first pass, `make check-vt` |
 | outline | 1.6:1, long side west to east, 52% | core 236.628 x 147.960 um (1.599:1), die 238.788 x 150.120 um, 52.0% | frozen RTL 4e46df5, second pass, floorplan stage |
-| SLVT share | at most 32% of cells | 8.1% | first routed pass, `make check-vt` |
+| SLVT share | at most 32% of cells | 8.9% (8,466 of 95,627) | fourth routed pass, ECO stage report |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; two scheduler survivors shown unobservable in doc/design_review.rst | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd; bench again on 4e46df5 |
 | scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed | all 16 shift on the routed netlist; the failure test breaks chains 5 and 14 | first routed pass, `make scan-sim`, `make scan-sim-selftest` |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the routed netlist (Icarus) | `make four-state-sim`, `make four-state-sim-netlist` on the first routed pass |
-| static IR drop | 3% per rail with the specification's macro powers | VDD 8.16% (57.1 mV), VSS 7.67% | first routed pass, sign-off run |
-| power | reported | 123.0 mW from the `+test=workload` activity | first routed pass, sign-off run (runs/signoff.csv) |
-| manufacturability rules | zero violations on the routed database | padding, reserved tracks (0 of 43,683 wire shapes, 0 of 13,398 grid shapes) and routing pass; 72 clock shapes above the leaf level off M5 to M7 | first routed pass, `make check-rules` |
-| DRC, LVS, antennas | as the sign-off command judges | DRC pass (72 of 360 windows, as the command samples), LVS pass (metal traced to pins; the kit has no LVS deck); antennas not applicable, since the kit has no antenna rules | first routed pass, sign-off run |
-| congestion | no overflow at global routing | 0 tracks; 0 router violations after detailed routing and after the ECO | first routed pass, runs/route-1.rst |
+| static IR drop | 3% per rail with the specification's macro powers | VDD 3.57% (25 mV), VSS within 3% | fourth routed pass, sign-off run |
+| power | reported | 123.5 mW from the `+test=workload` activity | fourth routed pass, sign-off run |
+| manufacturability rules | zero violations on the routed database | padding (17,437 cells), reserved tracks (0 of 25,824 wire shapes, 0 of 16,068 grid shapes) and routing pass; 86 clock shapes above the leaf level off M5 to M7 | fourth routed pass, `make check-rules` under `make signoff` |
+| DRC, LVS, antennas | as the sign-off command judges | DRC pass (77 of 384 windows, as the command samples), LVS pass (metal traced to pins; the kit has no LVS deck); antennas not applicable, since the kit has no antenna rules | fourth routed pass, sign-off run |
+| congestion | no overflow at global routing | 0 tracks after the first route and after repair; 0 router violations after detailed routing, none routed again in the ECO | fourth routed pass, runs/route-4.rst |
 
 ## Documents
 
