@@ -32,7 +32,7 @@ Figures come from the run named in each row. The fourth pass used RTL 4e46df5 wi
 |---|---|---|---|
 | core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup -31.6 ps at SS (TNS -0.40 ns, 40 of 24,077 endpoints); hold met in both modes (+4.9 ps at FF in the flow's extraction); output and input budgets met | fourth routed pass, sign-off run (runs/route-4-signoff.txt) |
 | port skew | sign-off's port-skew limits | pass; clk_core 38.1 ps at SS (limit 45.5), clk_fabric 29.0 ps (limit 50) in the flow's extraction | fourth routed pass, sign-off run and reports/finish.txt |
-| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 71.6 ps and 297.7 ps at SS, 61.2 and 237.2 at TT; clk_fabric 54.4 and 271.4 at SS, 55.3 and 242.2 at TT | first routed pass, `make check-clocks` as of bda8652 (runs/route-1-checks.txt) |
+| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 78.8 ps and 295.0 ps at SS, 65.3 and 233.9 at TT, 60.4 and 203.6 at FF; clk_fabric 60.4 and 242.7 at SS, 59.3 and 213.7 at TT, 61.4 and 203.0 at FF | fourth routed pass, `make check-clocks` under `make signoff` (runs/route-4-checks.txt) |
 | clock slew | sign-off's 60 ps at TT | 77.2 ps, 2 of 11,481 clock pins over (fabric reset synchronizer) | fourth routed pass, sign-off run |
 | node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
