@@ -100,14 +100,16 @@ signoff-early: global_place
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/global_place.odb
 
 # from a clean checkout to GDS and the views, then the sign-off command in both modes and every own check;
-# each runs even when an earlier one fails, and the target fails if any did
+# each runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-rules check-rules-selftest check-clocks \
               check-clocks-selftest check-vt check-vt-selftest scan-sim scan-sim-selftest four-state-sim \
               four-state-sim-selftest four-state-sim-netlist four-state-sim-netlist-selftest
 signoff: finish views
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) > build/signoff/run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1; \
 	tail -n 3 build/signoff/run.log; \
 	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

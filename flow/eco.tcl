@@ -1,19 +1,18 @@
 source [file join [file dirname [info script]] backend.tcl]
 source $flow_dir/route_checks.tcl
 
-read_db $build/detail_route.odb
+read_db $build/eco_route.odb
 set block [ord::get_db_block]
 load_corners $corners
 set_wire_models
 bar_cells
-foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
+foreach corner $corners { read_spef -corner $corner $build/eco_route.spef }
 read_built_constraints
 set routed_timing [timing_lines]
 
-# last fixes on the extracted database, by Vt swaps alone. The kit's Vt flavours share every footprint and
-# pin shape, so a swap needs neither placement nor routing. In the fourth pass a full repair (113 new cells,
-# legalized up to 26.8 um among locked neighbours) left the incremental route at 70 violations, 36 of them
-# shorts, through 64 iterations (runs/route-4.rst).
+# the ECO stage's second step, on the first step's routed and extracted database (flow/eco_route.tcl): the
+# setup that its new routes left, by Vt swaps alone. The kit's Vt flavours share every footprint and pin
+# shape, so a swap needs neither placement nor routing.
 exec openroad -no_splash -threads $::env(FLOW_THREADS) -exit $flow_dir/eco_swaps.tcl >@ stdout 2>@ stderr
 
 # each swap applied by hand keeps its wires; one that also took another drive strength of the same function
@@ -60,16 +59,40 @@ close $file
 
 extract_to $build/eco.spef
 read_built_constraints
+
+# the flow's view of two sign-off items: pins over their Liberty slew limit at any corner, and the worst
+# register clock pin slew at TT, against sign-off's 60 ps there
+set slew_pins [sta::max_slew_violation_count]
+set clock_worst 0.0
+set clock_worst_pin none
+set clock_over 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach transition {rise fall} {
+    set text [$vertex slew_scenes_string $transition [list [sta::find_scene TT]] max 0 4]
+    if {![string is double -strict $text]} { error "clock slew at [get_full_name $pin] reads '$text'" }
+    set slew [expr {max($slew, $text)}]
+  }
+  if {$slew > $clock_worst} {
+    set clock_worst $slew
+    set clock_worst_pin [get_full_name $pin]
+  }
+  if {$slew > 60.0} { incr clock_over }
+}
 write_stage_report eco [list \
   "changes" [list \
     "cells swapped to another Vt flavour: $swapped, of which $resized were given back their size" \
     "nets without wire: none" \
     [slvt_line $block]] \
   "routing" [list \
-    "router violations: none routed again, detailed routing's wires stand" \
+    "router violations: none routed again, the first step's wires stand" \
     "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7"] \
-  "timing before the fixes, extracted" $routed_timing \
+  "timing after the first step, extracted" $routed_timing \
   "timing after the Vt swaps, extracted" [timing_lines] \
+  "slew, extracted" [list \
+    "pins over their slew limit at some corner: $slew_pins" \
+    [format "worst register clock pin slew at TT: %.1f ps at %s; %d pins over 60 ps" $clock_worst $clock_worst_pin $clock_over]] \
   "clock arrival (ps)" [clock_lines]]

@@ -2,12 +2,12 @@ source [file join [file dirname [info script]] backend.tcl]
 
 # the ECO stage's Vt swaps, chosen on the extracted database and written as a list. The resizer takes the
 # wires off every net of a cell that it swaps, so the stage applies the list to a fresh copy (flow/eco.tcl).
-read_db $build/detail_route.odb
+read_db $build/eco_route.odb
 set block [ord::get_db_block]
 load_corners $corners
 set_wire_models
 bar_cells
-foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
+foreach corner $corners { read_spef -corner $corner $build/eco_route.spef }
 read_built_constraints
 
 set before {}

@@ -57,7 +57,7 @@ write_stage_report finish [list \
     "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on a reserved track: [llength $reserved_misses] of $reserved_shapes on M6 and M7" \
-    "router violations: not checked again after the fillers, see eco.txt for the last count"] \
+    "router violations: not checked again after the fillers, see eco_route.txt for the last count"] \
   "timing with extracted parasitics" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
 

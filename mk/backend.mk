@@ -3,7 +3,7 @@
 BACKEND := flow/backend.tcl $(COMMON)
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts global_route detail_route eco finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS))
+.PHONY: cts global_route detail_route eco_route eco finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS))
 
 cts: detail_place
 	@$(STAGE) cts $(FLOW_BUILD)/cts.odb "$(FLOW_BUILD)/detail_place.stamp flow/cts.tcl $(BACKEND)" \
@@ -19,8 +19,13 @@ detail_route: global_route
 
 route: detail_route
 
-eco: detail_route
-	@$(STAGE) eco $(FLOW_BUILD)/eco.odb "$(FLOW_BUILD)/detail_route.stamp flow/eco.tcl flow/eco_swaps.tcl flow/route_checks.tcl $(BACKEND)" \
+# the ECO stage's first step repairs with new cells and routes every wire again; its second makes Vt swaps
+eco_route: detail_route
+	@$(STAGE) eco_route $(FLOW_BUILD)/eco_route.odb "$(FLOW_BUILD)/detail_route.stamp flow/eco_route.tcl flow/route_checks.tcl $(BACKEND)" \
+	  $(OPENROAD) flow/eco_route.tcl
+
+eco: eco_route
+	@$(STAGE) eco $(FLOW_BUILD)/eco.odb "$(FLOW_BUILD)/eco_route.stamp flow/eco.tcl flow/eco_swaps.tcl flow/route_checks.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/eco.tcl
 
 finish: eco

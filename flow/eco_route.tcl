@@ -1,0 +1,262 @@
+source [file join [file dirname [info script]] backend.tcl]
+source $flow_dir/route_checks.tcl
+
+# first ECO step on the routed database: a leaf buffer of its own for registers that stand far from their
+# clock leaf, slew, capacitance, setup and hold repair with new and resized cells, one more VDD strap at
+# the north edge, then every signal and clock wire routed again from the global routes. In the fourth pass, an incremental detailed route of 113 new
+# and resized cells among the old wires stopped at 70 violations, 36 of them shorts (runs/route-4.rst);
+# the router ends clean from guides alone, as in the detailed-routing stage.
+read_db $build/detail_route.odb
+set block [ord::get_db_block]
+if {![grt::have_routes]} { error "detail_route.odb holds no global routes" }
+load_corners $corners
+set_wire_models
+bar_cells
+foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
+read_built_constraints
+set routed_timing [timing_lines]
+set dbu [$block getDbUnitsPerMicron]
+
+# what each cell was before the fixes
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the global router follows every change from here, and routes the changed nets when it is closed
+set_route_layers
+global_route -start_incremental
+
+# registers whose clock pin's slew at TT exceeds this, against sign-off's clock slew limit of 60 ps there.
+# In the fourth pass the fabric reset synchronizer's two flops did (77.2 ps): the tree had hung them on a
+# west-edge leaf 103 um away, while placement keeps them midway between the two pass-through columns that
+# their reset reaches. Moving them to the leaf cost their reset paths 190 ps in a trial of this step, so
+# each such group of registers gets a new leaf buffer beside it, of its old leaf's cell and fed by that
+# leaf's own input net, so that its arrival stays with the old leaf's sisters.
+set clock_slew_ps 55.0
+set group_reach_um 20.0
+proc clock_pin_slew_ps {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach transition {rise fall} {
+    set text [$vertex slew_scenes_string $transition [list [sta::find_scene $corner]] max 0 4]
+    if {![string is double -strict $text]} { error "clock slew at [get_full_name $pin] reads '$text'" }
+    set worst [expr {max($worst, $text)}]
+  }
+  return $worst
+}
+proc pin_terms {iterm kind} {
+  set found {}
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other getSigType] in {POWER GROUND}} continue
+    if {($kind eq "out" && [$other isOutputSignal]) || ($kind eq "in" && [$other isInputSignal])} { lappend found $other }
+  }
+  return $found
+}
+set far {}
+foreach pin [all_registers -clock_pins] {
+  set slew [clock_pin_slew_ps $pin TT]
+  if {$slew <= $clock_slew_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} { error "no database pin for [get_full_name $pin]" }
+  # a macro's clock pin is fed at the macro
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set leaf NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set leaf [$other getInst] }
+  }
+  if {$leaf eq "NULL"} { error "no driver on the clock net of [get_full_name $pin]" }
+  lappend far [list $iterm $leaf $slew]
+  puts [format "clock slew %.1f ps at TT on %s" $slew [get_full_name $pin]]
+}
+# groups: registers of one leaf within group_reach_um of the group's first
+set groups {}
+foreach entry $far {
+  lassign $entry iterm leaf slew
+  lassign [[$iterm getInst] getLocation] x y
+  set placed 0
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    lassign [lindex $groups $k] group_leaf gx gy members
+    if {$group_leaf eq $leaf && abs($gx - $x) + abs($gy - $y) <= $group_reach_um * $dbu} {
+      lset groups $k 3 [concat $members [list $entry]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} { lappend groups [list $leaf $x $y [list $entry]] }
+}
+set leaf_lines {}
+set new_leaves 0
+foreach group $groups {
+  lassign $group leaf gx gy members
+  set inputs [pin_terms [lindex [$leaf getITerms] 0] in]
+  if {[llength $inputs] != 1} { error "leaf buffer [$leaf getName] has [llength $inputs] inputs" }
+  set input [lindex $inputs 0]
+  set output [lindex [pin_terms $input out] 0]
+  set parent [$input getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $members {
+    lassign [[[lindex $entry 0] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clkbuf_eco_${new_leaves}_[$parent getName]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block clknet_eco_${new_leaves}_[$parent getName]]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [[$input getMTerm] getName]] connect $parent
+  [$buffer findITerm [[$output getMTerm] getName]] connect $net
+  set names {}
+  foreach entry $members {
+    lassign $entry iterm old_leaf slew
+    $iterm disconnect
+    $iterm connect $net
+    lappend names [format "%s (%.1f ps)" [[$iterm getInst] getName] $slew]
+  }
+  lappend leaf_lines "$name ([[$leaf getMaster] getName]) on [$parent getName], in place of [$leaf getName] for [join $names {, }]"
+  incr new_leaves
+}
+foreach line $leaf_lines { puts "new leaf: $line" }
+
+# slew and capacitance with a margin, since new nets are estimated from placement until they are routed;
+# then setup with a margin for the new routes, and hold as in the earlier stages
+set slew_margin 15
+set cap_margin 10
+set setup_margin_ps 15
+set setup_iterations 400
+set hold_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations -verbose
+repair_hold $hold_margin
+set repaired_timing [timing_lines]
+
+# only new and resized cells may move while they are legalized
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize eco_route
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+set legal_timing [timing_lines]
+global_route -end_incremental -allow_congestion -verbose
+
+# every signal and clock wire goes, and the router starts from the global routes, as in its own stage
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+# the grid's last VDD M8 strap ends 9.2 um below the core's north edge, so the rows above it drew through two
+# M5 straps from it, and sign-off read 3.57% of drop at the north-west corner in the fourth pass. One more VDD
+# strap goes there, on the same M6 period as the others and at least half a micron inside the core's edge, with the via
+# stacks of the strap below repeated at each M5 and M9 strap that it crosses. A sign-off IR run on the fourth
+# pass's final database with such a strap, there built by pdngen, read VDD 2.00% and VSS 2.61% (runs/eco-4.rst).
+proc north_vdd_strap {block} {
+  set tech [ord::get_db_tech]
+  set net [$block findNet VDD]
+  set m5 [$tech findLayer M5]
+  set m8 [$tech findLayer M8]
+  set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+  set tracks [$m6_grid getGridY]
+  set period [expr {[lindex $tracks 5] - [lindex $tracks 0]}]
+  set core_top [[$block getCoreArea] yMax]
+  set dbu [$block getDbUnitsPerMicron]
+  # the highest VDD M8 strap and the M5 shapes of the net
+  set last {}
+  set m5_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[$box getTechLayer] eq $m8 && ($last eq "" || [$box yMin] > [[lindex $last 0] yMin])} { set last [list $box] }
+      if {[$box getTechLayer] eq $m5} { lappend m5_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  if {$last eq ""} { error "VDD has no M8 strap" }
+  set last [lindex $last 0]
+  set half [expr {([$last yMax] - [$last yMin]) / 2}]
+  set old_centre [expr {([$last yMin] + [$last yMax]) / 2}]
+  set limit [expr {$core_top - $dbu / 2 - $half}]
+  set steps [expr {int(floor(double($limit - $old_centre) / $period))}]
+  set shift [expr {$steps * $period}]
+  if {$shift < 2 * $half + 4 * $dbu} { return [list 0 0 0 "none: the last VDD M8 strap is within [expr {($core_top - [$last yMax]) / double($dbu)}] um of the core's edge"] }
+  set centre [expr {$old_centre + $shift}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $m8 [$last xMin] [expr {$centre - $half}] [$last xMax] [expr {$centre + $half}] STRIPE
+  set stacks 0
+  set arrays 0
+  foreach old [$net getSWires] {
+    if {$old eq $swire} continue
+    foreach box [$old getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] x y
+      if {$y != $old_centre} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        # an M8 to M9 array, whose M9 strap runs the core's height
+        odb::dbSBox_create $swire [$box getBlockVia] $x [expr {$y + $shift}] STRIPE
+        incr arrays
+        continue
+      }
+      # a stack from M5, where the M5 strap reaches the new strap with the via's enclosure
+      set covered 0
+      foreach m5_box $m5_boxes {
+        lassign $m5_box x1 y1 x2 y2
+        if {$x1 <= $x && $x <= $x2 && $y1 <= $centre - $half && $y2 >= $centre + $half} { set covered 1; break }
+      }
+      if {!$covered} continue
+      odb::dbSBox_create $swire $via $x [expr {$y + $shift}] STRIPE
+      if {[$via getName] eq "VIA56"} { incr stacks }
+    }
+  }
+  return [list [expr {$centre / double($dbu)}] $stacks $arrays [format "VDD M8 strap added at y %.3f um, %d stacks to M5, %d arrays to M9" [expr {$centre / double($dbu)}] $stacks $arrays]]
+}
+lassign [north_vdd_strap $block] strap_centre strap_stacks strap_arrays strap_line
+puts "grid: $strap_line"
+
+set route_start [clock seconds]
+detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set route_seconds [expr {[clock seconds] - $route_start}]
+set violations [drt::detailed_route_num_drvs]
+stage_done eco_route
+
+lassign [trunk_layer_misses $block wires {clk_core clk_fabric}] trunk_nets leaf_nets trunk_misses
+set grid_misses [grid_layer_misses $block wires]
+lassign [reserved_track_misses $block] reserved_shapes reserved_misses
+set file [open $reports/eco_route_layers.txt w]
+foreach miss [concat $trunk_misses $grid_misses $reserved_misses] { puts $file $miss }
+close $file
+
+extract_to $build/eco_route.spef
+read_built_constraints
+write_stage_report eco_route [list \
+  "changes" [concat [list \
+    "cells added or resized: $changed" \
+    "registers over $clock_slew_ps ps of clock slew at TT: [llength $far], given $new_leaves new leaf buffers"] \
+    $leaf_lines [list [slvt_line $block]]] \
+  "grid" [list $strap_line] \
+  "routing" [list \
+    "nets whose wires were removed: $destroyed" \
+    "router violations: $violations (eco_route_drc.rpt)" \
+    "detailed route time: $route_seconds s" \
+    "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
+    "signal wires on M8 or M9: [llength $grid_misses]" \
+    "wire shapes on M6 and M7: $reserved_shapes, on a reserved track: [llength $reserved_misses]"] \
+  "timing before the fixes, extracted" $routed_timing \
+  "timing after repair (slew margin $slew_margin%, capacitance margin $cap_margin%, setup margin $setup_margin_ps ps capped at $setup_iterations iterations, hold margin $hold_margin ps)" $repaired_timing \
+  "timing after legalization" $legal_timing \
+  "timing with extracted parasitics of the new routes" [timing_lines] \
+  "clock arrival (ps)" [clock_lines]]
