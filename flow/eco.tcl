@@ -37,6 +37,53 @@ foreach line [split [string trim [read $file]] \n] {
   incr swapped
 }
 close $file
+
+# the first step's new leaf buffers (flow/eco_route.tcl) hang higher in the tree than the leaves they
+# replace, so their registers clock early: the fabric reset synchronizer's 52.6 ps before the clock's mean
+# at SS, where sign-off allows 50 ps for a register on a port path. Each takes, of its cell's three Vt
+# flavours, the one that puts its registers' mean arrival nearest the clock's mean at every corner.
+proc leaf_offsets {pins} {
+  set latencies [sink_latencies]
+  set offsets {}
+  dict for {clock corners} $latencies {
+    dict for {corner arrivals} $corners {
+      set times {}
+      foreach pin $pins { if {[dict exists $arrivals $pin]} { lappend times [dict get $arrivals $pin] } }
+      if {![llength $times]} continue
+      set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+      dict set offsets $corner [expr {$mean - [mean_clock_arrival $clock $corner]}]
+    }
+  }
+  if {[dict size $offsets] != [llength $::corners]} { error "no arrival at every corner for [lindex $pins 0]" }
+  return $offsets
+}
+set leaf_lines {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_eco_* [$inst getName]]} continue
+  set output NULL
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+  if {$output eq "NULL"} { error "new leaf buffer [$inst getName] drives nothing" }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [$output getName]]] {
+    if {[get_property $pin direction] eq "input"} { lappend pins [get_full_name $pin] }
+  }
+  if {![llength $pins]} { error "new leaf buffer [$inst getName] clocks no register" }
+  set choices {}
+  foreach flavour {SL L R} {
+    set master [[ord::get_db] findMaster [footprint [[$inst getMaster] getName]]_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    set offsets [leaf_offsets $pins]
+    set worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+    lappend choices [list $worst $master $flavour [dict get $offsets SS]]
+  }
+  set choices [lsort -real -index 0 $choices]
+  lassign [lindex $choices 0] worst master flavour
+  $inst swapMaster $master
+  set tried [join [lmap choice $choices {format "%s %.1f ps at SS" [lindex $choice 2] [lindex $choice 3]}] ", "]
+  lappend leaf_lines [format "%s: flavour %s, worst offset from the clock's mean %.1f ps (%s)" [$inst getName] $flavour $worst $tried]
+}
+foreach line $leaf_lines { puts "new leaf: $line" }
 global_connect
 
 # the resizer's own swaps took the wires off 1,047 nets in the fourth pass, so the stage checks that every
@@ -83,6 +130,7 @@ foreach pin [all_registers -clock_pins] {
 write_stage_report eco [list \
   "changes" [list \
     "cells swapped to another Vt flavour: $swapped, of which $resized were given back their size" \
+    {*}$leaf_lines \
     "nets without wire: none" \
     [slvt_line $block]] \
   "routing" [list \
