@@ -24,3 +24,6 @@ route-4-dr,2026-12-24,4e46df5 RTL with flow b1f785c,8,detailed route,86993,-76.3
 route-4-eco1,2026-12-25,4e46df5 RTL with flow 422d444,8,ECO stage with full repair (70 router violations after 64 iterations; stopped),86993,not measured,not measured,not measured,0,70 router violations (36 shorts),not recorded,runs/route-4.rst
 route-4-eco-open,2026-12-25,4e46df5 RTL with flow 5cb7447,8,ECO stage with Vt swaps only; finish; sign-off stopped (LVS: 1047 nets open),86993,-15.7 at SS (optimistic: open nets had no parasitics),-0.08,+22.0 SS / +4.9 FF,0,0 (no net routed again); 1047 open nets,not recorded,runs/route-4.rst
 route-4-eco,2026-12-25,4e46df5 RTL with flow 6c4bd99,8,ECO stage with Vt swaps applied by swapMaster,86993,-31.6 at SS extracted,-0.40,+21.9 SS / +4.9 FF,0,0 (no net routed again),not recorded,runs/route-4.rst
+eco-4-move,2026-12-25,4e46df5 RTL with an uncommitted flow/eco_route.tcl that preceded 94ff873 (far flops moved to their leaf; script edited during the run),8,ECO first step to detailed route and extraction; report section failed,86993,-192.0 at SS extracted (fabric reset path),-2.77,+21.6 SS / +5.8 FF,0,0 router violations,not recorded,runs/eco-4.rst
+eco-4-route,2026-12-25,4e46df5 RTL with flow 94ff873,8,ECO first step: 2 new leaf buffers; 764 cells added or resized; north VDD strap; every wire routed again,86993,-34.3 at SS extracted,-0.87,+23.5 SS / +6.2 FF,0,0 router violations,not recorded,runs/eco-4.rst
+eco-4,2026-12-25,4e46df5 RTL with flow 65d218e,8,ECO second step: 383 Vt swaps; new leaf flavours,86993,-33.5 at SS extracted,-0.40,+23.5 SS / +6.2 FF,0,0 (no net routed again),not recorded,runs/eco-4.rst
