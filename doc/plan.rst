@@ -201,7 +201,7 @@ The pass-through pins stand on the west and east edges inside the north row's he
 Routing and power
 -----------------
 
-Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fifth M6 track and every third M7 track, counted from the first track at the die's lower-left corner, are reserved for the chip: 469 of 2,341 M6 tracks and 1,241 of 3,723 M7 tracks, each blocked across the die by an obstruction. The grid has M1 and M2 rails, M5 straps midway between two reserved M7 tracks, and M8 and M9 straps, with single-cut stacks from M5 to M8 that land between reserved tracks. The grid stage fails if any of its shapes lies within spacing of a reserved track (none of 13,398 in the fifth run of trial 2).
+Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fifth M6 track and every third M7 track, counted from the first track at the die's lower-left corner, are reserved for the chip: 469 of 2,341 M6 tracks and 1,241 of 3,723 M7 tracks, each blocked across the die by an obstruction. The grid has M1 and M2 rails, M5 straps midway between two reserved M7 tracks, and M8 and M9 straps, with single-cut stacks from M5 to M8 that land between reserved tracks. The grid stage fails if any of its shapes lies within spacing of a reserved track (none of 13,398 in the fifth run of trial 2). The VDD M8 straps repeat every 10.24 um and the last one ends 9.2 um below the core's north edge, which left the rows above it at 3.57% of drop in the fourth routing pass; the ECO stage adds one more VDD M8 strap half a micron inside that edge, on the same M6 period and with the same single-cut stacks, which took the drop to 2.01% in a sign-off IR run (runs/eco-4.rst). The grid stage does not build it yet.
 
 Clock trees
 -----------
