@@ -134,6 +134,37 @@ at every corner (reports/eco.txt):
 
 The fabric synchronizer's offset at FF, 49.7 ps against 50, has 0.3 ps of room.
 
+Sign-off and own checks
+=======================
+
+Finish placed 481,657 fillers (552 s) and the views were written one corner a session. ``make signoff
+SIGNOFF_ARGS=--record`` then ran the sign-off command in both modes and every own check (excerpts in
+runs/eco-4-signoff.txt and runs/eco-4-checks.txt):
+
+::
+
+    PASS  ir           drop/VDD 2.0061 % (14 mV), drop/VSS 2.6056 % (18.2 mV)
+    FAIL  clocks       16 of 17 items passed: slew 52.205 ps at TT (0 of 11481 pins over); port skew clk_fabric
+                       0.049713 ns at FF (at most 0.05); fail pending/slew/*: nothing fails under the pending row
+    OPEN  slack        setup/func/SS -0.033503 ns, 30 of 24077 endpoints, 0.4033 ns in all
+    OPEN  electrical   slew 99 pins over at every corner, worst u_map._1975_/A 0.566 ns at SS, 0.641 ns at FF
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL voxelizer (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+With the stale clock-slew row removed, a second run of the command on the same database ended:
+
+::
+
+    SIGNOFF OPEN voxelizer (not signed off): 27 passed; open: slack, electrical
+
+The flow's own figure of 60.6 ps at TT on the lower job-table RAM's clock pin (reports/eco.txt) is not what
+sign-off reads there: its worst clock pin is 52.2 ps. Of the own checks, ``make check-clocks`` misses
+clk_fabric skew at FF, 83.0 ps against 80, between the fabric reset synchronizer's new leaf (115.6 ps) and
+the latest column flop (198.6 ps); SS and TT read 79.4 ps. The new leaf, chosen for its registers' offset
+from the clock's mean (the port-skew bound), is early by the spread's measure at FF. ``make check-rules``
+misses 92 clock shapes above the leaf level off M5 to M7 (86 before the ECO routed every wire again). The
+floorplan, Vt (9.3% SLVT), scan shift (16 chains), four-state and every failure test pass.
+
 What is left, and why
 =====================
 
@@ -147,5 +178,7 @@ What is left, and why
   such nets; neither has been run.
 - Clock slew 60.6 ps at TT on the lower job-table RAM's clock pin, whose net was routed again by the first
   step; its buffer is already the SLVT BUFx16f, so no Vt swap can help.
-- The fabric synchronizer's new leaf: 49.7 ps from the mean at FF, against 50.
+- The fabric synchronizer's new leaf: 49.7 ps from the mean at FF against sign-off's 50, and 83.0 ps of
+  clk_fabric skew at FF in the project's clock check against 80. A leaf fed lower in the tree, or the
+  synchronizer placed beside a fabric leaf, would serve both.
 - The grid stage does not yet build the north VDD strap.
