@@ -75,3 +75,8 @@ output_pct = [0.0, 40.0]
 [[goal]]                          # sustained workload, as a share of LANES/8 expansions a cycle
 figure = "bench_node_rate_pct"
 min = 60
+
+[[goal]]                          # outline fixed at RTL freeze: frozen cells with scan and the ten macros at 52%
+figure = "die_area_um2"
+min = 35800
+max = 35900
