@@ -17,10 +17,12 @@ scan-netlist:
 	SCAN_DB=$(SCAN_DB) SCAN_NETLIST_OUT=$(SIMS_BUILD)/netlist/$(basename $(notdir $(SCAN_DB))).v \
 	  $(SIMS_OPENROAD) tb/scan/write_netlist.tcl
 
+# fails on a chain that does not shift and on any memory enable not held low in shift
 scan-sim:
 	tb/scan/scan_sim.sh $(SCAN_NETLIST) $(SIMS_BUILD)/scan
 
-# in a broken copy, one chain cut short by swapped scan inputs and one with a flop out of shift must fail
+# in a broken copy, one chain cut short by swapped scan inputs, one with a flop out of shift
+# and a memory whose chip enable follows scan_en must fail
 scan-sim-selftest:
 	tb/scan/selftest.sh $(SCAN_NETLIST) $(SIMS_BUILD)/scan_selftest
 

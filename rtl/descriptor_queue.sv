@@ -82,6 +82,7 @@ module descriptor_queue (
 
   desc_ram u_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (write_pending_q),
     .write_address (write_address_q),
     .write_data    ({94'd0, write_data_q}),

@@ -1,5 +1,6 @@
 module frame_stack (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_request,
   input  logic [6:0]   write_address,
   input  logic [293:0] write_frame,
@@ -24,6 +25,7 @@ module frame_stack (
   for (genvar i = 0; i < Banks; i++) begin : g_bank
     stack_ram u_ram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_request (write_request),
       .write_address (write_address),
       .write_data    (write_full[64*i +: 64]),

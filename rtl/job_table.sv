@@ -1,5 +1,6 @@
 module job_table (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_request,
   input  logic [3:0]   write_slot,
   input  logic [431:0] write_word,
@@ -19,6 +20,7 @@ module job_table (
 
   job_ram u_ram_lo (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (write_request),
     .write_address ({2'd0, write_slot}),
     .write_data    (write_full[255:0]),
@@ -29,6 +31,7 @@ module job_table (
 
   job_ram u_ram_hi (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (write_request),
     .write_address ({2'd0, write_slot}),
     .write_data    (write_full[511:256]),

@@ -1,5 +1,6 @@
 module leaf_queue (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
 
   input  logic             record_valid,
@@ -92,6 +93,7 @@ module leaf_queue (
 
   leaf_ram u_ram_even (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (write_valid_q && !write_odd_q),
     .write_address (write_address_q),
     .write_data    (write_data_q),
@@ -102,6 +104,7 @@ module leaf_queue (
 
   leaf_ram u_ram_odd (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (write_valid_q && write_odd_q),
     .write_address (write_address_q),
     .write_data    (write_data_q),

@@ -1,5 +1,6 @@
 module leaf_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_request,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -12,10 +13,17 @@ module leaf_ram (
 
   assign address = write_request ? write_address : read_address;
 
+  // scan shift scrambles the requests, so the port is held off while the enable is high
+  logic write_enable;
+  logic read_enable;
+
+  assign write_enable = write_request && !scan_en;
+  assign read_enable = read_request && !scan_en;
+
   fakeram7_256x32 u_macro (
     .clk     (clk),
-    .ce_in   (write_request || read_request),
-    .we_in   (write_request),
+    .ce_in   (write_enable || read_enable),
+    .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)

@@ -193,6 +193,7 @@ module traversal #(
   // memories
   job_table u_job_table (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (bubble),
     .write_slot    (start_slot),
     .write_word    ({start_radius, start_rotation}),
@@ -211,6 +212,7 @@ module traversal #(
 
   frame_stack u_frame_stack (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_request (bubble || push_valid),
     .write_address (push_valid ? push_address : {start_slot, 3'd0}),
     .write_frame   (stack_write_frame),

@@ -251,6 +251,7 @@ module voxelizer #(
   // output side
   leaf_queue u_leaf_queue (
     .clk             (clk_core),
+    .scan_en         (scan_en),
     .reset           (reset_inner),
     .record_valid    (record_valid),
     .record_slot     (record_slot),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: break_netlist.py NETLIST MEMBERS BAD_NETLIST SWAP_CHAIN SE_CHAIN"""
+"""usage: break_netlist.py NETLIST MEMBERS BAD_NETLIST SWAP_CHAIN SE_CHAIN MACRO PIN"""
 
 import re
 import sys
@@ -23,10 +23,11 @@ def pin_span(text, span, pin):
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) != 8:
         sys.exit(__doc__)
     good, members_path, bad = sys.argv[1:4]
     swap_chain, enable_chain = int(sys.argv[4]), int(sys.argv[5])
+    macro, macro_pin = sys.argv[6:8]
 
     members = {}
     with open(members_path) as handle:
@@ -48,6 +49,11 @@ def main():
     flop = members[enable_chain][len(members[enable_chain]) // 3]
     edits.append((pin_span(text, statement(text, flop), "SE"), "1'b0"))
 
+    # one macro enable follows scan_en instead of being held off by it
+    macro_span = pin_span(text, statement(text, macro), macro_pin)
+    macro_net = text[macro_span[0]:macro_span[1]]
+    edits.append((macro_span, "scan_en"))
+
     for (start, end), replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     with open(bad, "w") as handle:
@@ -55,6 +61,7 @@ def main():
 
     print(f"chain {swap_chain}: SI of {first} ({first_net.strip()}) and {second} ({second_net.strip()}) swapped")
     print(f"chain {enable_chain}: SE of {flop} tied low")
+    print(f"macro {macro}: {macro_pin} moved from {macro_net.strip()} to scan_en")
 
 
 if __name__ == "__main__":

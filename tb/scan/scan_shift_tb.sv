@@ -5,10 +5,12 @@ module scan_shift_tb;
   localparam int Chains = 16;
   localparam int MaxCycles = 8192;
   localparam realtime Period = 10.0;
+  localparam int MaxMacros = 64;
 
   logic         clk_core = 1'b0;
   logic         clk_fabric = 1'b0;
   logic         scan_en = 1'b1;
+  logic         shifting = 1'b0;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
   wire          in_ready;
@@ -82,6 +84,22 @@ module scan_shift_tb;
     return first_mismatch(chain, length, inverting, cycles) < 0;
   endfunction
 
+  // macro enables held off in shift
+  string  macro_name [MaxMacros];
+  string  macro_cell [MaxMacros];
+  string  macro_pins [MaxMacros];
+  int     macro_edges [MaxMacros];
+  int     macro_accesses [MaxMacros];
+
+  function automatic void tally(int macro, string pin, int edges, int violations);
+    if (macro_pins[macro] != "") macro_pins[macro] = {macro_pins[macro], " "};
+    macro_pins[macro] = {macro_pins[macro], $sformatf("%s %0d", pin, violations)};
+    if (macro_edges[macro] < 0 || edges < macro_edges[macro]) macro_edges[macro] = edges;
+    macro_accesses[macro] += violations;
+  endfunction
+
+`include "macro_checks.svh"
+
   string  chains_path;
   int     margin;
   int     seed;
@@ -89,6 +107,9 @@ module scan_shift_tb;
   int     longest;
   int     failed;
   string  failures;
+  int     accessed;
+  int     unclocked;
+  string  accessed_names;
 
   initial begin
     int file;
@@ -131,7 +152,9 @@ module scan_shift_tb;
       state[chain] = 32'h9e3779b9 ^ (seed * 32'h01000193) ^ (chain * 32'h85ebca6b);
 
     // shift: sample each output, then present the next pattern bit before the rising edge
+    // the first edge loads flops that power up unknown, so the macro checks start one cycle later
     for (int cycle = 0; cycle <= cycles; cycle++) begin
+      shifting = cycle > 0;
       for (int chain = 0; chain < Chains; chain++) begin
         observed[chain][cycle] = scan_out[chain];
         state[chain] = xorshift(state[chain]);
@@ -140,6 +163,7 @@ module scan_shift_tb;
       end
       #(Period);
     end
+    shifting = 1'b0;
 
     $display("shifted %0d cycles at %0.0f MHz, margin %0d", cycles + 1, 1000.0 / Period, margin);
     failed = 0;
@@ -179,10 +203,35 @@ module scan_shift_tb;
                chain_inverting[chain] ? "inverting" : "non-inverting", verdict);
     end
 
-    if (failed == 0)
-      $display("SCAN SHIFT PASS: %0d chains", Chains);
-    else
+    if (Macros > MaxMacros) $fatal(1, "%0d macros exceed the testbench's %0d", Macros, MaxMacros);
+    for (int macro = 0; macro < Macros; macro++) begin
+      macro_pins[macro] = "";
+      macro_edges[macro] = -1;
+      macro_accesses[macro] = 0;
+    end
+    tally_macros();
+    accessed = 0;
+    unclocked = 0;
+    accessed_names = "";
+    for (int macro = 0; macro < Macros; macro++) begin
+      if (macro_accesses[macro] > 0) begin
+        accessed++;
+        accessed_names = {accessed_names, " ", macro_name[macro]};
+      end
+      if (macro_edges[macro] <= 0) unclocked++;
+      $display("macro %-52s %-18s edges %5d accesses %5d  %s", macro_name[macro], macro_cell[macro],
+               macro_edges[macro], macro_accesses[macro], macro_pins[macro]);
+    end
+
+    if (failed == 0 && accessed == 0 && unclocked == 0)
+      $display("SCAN SHIFT PASS: %0d chains, %0d macros held off", Chains, Macros);
+    if (failed > 0)
       $display("SCAN SHIFT FAIL: %0d chains failed:%s", failed, failures);
+    if (accessed > 0)
+      $display("SCAN SHIFT FAIL: %0d of %0d macros accessed during shift:%s", accessed, Macros, accessed_names);
+    // a macro clock that never rose in shift leaves its enables unchecked
+    if (unclocked > 0)
+      $display("SCAN SHIFT FAIL: %0d of %0d macros saw no clock edge during shift", unclocked, Macros);
     $finish;
   end
 

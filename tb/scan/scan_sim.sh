@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 netlist=$1
 out=$2
 chains=${3:-}
+macros=10
 test -f "$netlist" || { echo "scan sim: no netlist $netlist"; exit 1; }
 mkdir -p "$out"
 start=$(date +%s)
@@ -23,8 +24,13 @@ if [ -z "$chains" ]; then
 fi
 test -s "$chains" || { echo "scan sim: no chain list $chains"; exit 1; }
 
-if ! iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_tb tb/scan/scan_shift_tb.sv "$netlist" \
-     -f "$out/cells/models.f" sim/*.sv > "$out/build.log" 2>&1; then
+# every instance of a macro model gets its enables checked, so a renamed macro is still found
+rm -f "$out/macro_checks.svh"
+python3 tb/scan/macro_checks.py "$netlist" voxelizer $macros "$out/macro_checks.svh" sim/*.sv \
+  || { echo "SCAN SHIFT FAIL: the macro search failed"; exit 1; }
+
+if ! iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_tb -I "$out" tb/scan/scan_shift_tb.sv \
+     tb/scan/scan_enable_check.sv "$netlist" -f "$out/cells/models.f" sim/*.sv > "$out/build.log" 2>&1; then
   grep -v 'sorry: ifnone\|cannot be synthesized' "$out/build.log" | head -20
   echo "scan sim: compile failed, log in $out/build.log"
   exit 1
@@ -38,9 +44,9 @@ fi
 vvp -n "$out/scan.vvp" +chains="$chains" +margin=64 +seed=1 > "$out/sim.log" 2>&1 || true
 seconds=$(( $(date +%s) - start ))
 
-grep '^chain \|^shifted' "$out/sim.log" || true
-# the macro models check their ports in every cycle, but in shift mode the functional
-# logic carries scan data, so their messages are counted and do not decide the run
+grep '^chain \|^shifted\|^macro ' "$out/sim.log" || true
+{ grep '^shift access' "$out/sim.log" || true; } | head -12
+# the enable checks decide on macro accesses in shift, so the models' own port messages are only counted
 echo "macro model messages during shift: $(grep -c '^ERROR: sim/' "$out/sim.log" || true)"
 echo "scan sim: $seconds s, log in $out/sim.log"
 if [ $traced -eq 0 ]; then
