@@ -9,7 +9,7 @@ export FLOW_BUILD DESIGN_JSON FLOW_THREADS FLOW_SLVT_SHARE
 OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
 STAGE := flow/stage.sh
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
+COMMON := flow/common.tcl flow/layer_rc.tcl constraints/func.sdc constraints/common.sdc
 
 # a stage reruns when the content of its inputs changes, the previous stage's stamp among them
 .PHONY: synth scan floorplan pdn global_place stitch detail_place congestion place report_place picture \
@@ -26,7 +26,7 @@ scan: synth
 	  $(OPENROAD) flow/scan.tcl
 
 floorplan: scan
-	@$(STAGE) floorplan $(FLOW_BUILD)/floorplan.odb "$(FLOW_BUILD)/scan.stamp flow/floorplan.tcl $(COMMON)" \
+	@$(STAGE) floorplan $(FLOW_BUILD)/floorplan.odb "$(FLOW_BUILD)/scan.stamp flow/floorplan.tcl signoff/voxelizer.limits.toml $(COMMON)" \
 	  $(OPENROAD) flow/floorplan.tcl
 
 pdn: floorplan
@@ -69,15 +69,33 @@ CHECK_DB ?= $(FLOW_BUILD)/stitch.odb
 check-floorplan: stitch
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check/floorplan_check.tcl
 
-# the check must reject a copy of the stitched database with one macro rotated, and for the rotation
+# the check must reject each faulty copy of the stitched database on that fault's own item, and must
+# reject the stitched database itself when the die area goal is missing from the limits
+FLOORPLAN_FAULTS := rotated:orient die_aspect:die_aspect die_grid:die_grid die_area:die_area core:core \
+                    clock_layers:routing_layers chain:chains utilization:utilization
 check-floorplan-selftest: stitch
-	CHECK_DB=$(FLOW_BUILD)/stitch.odb BAD_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/bad_floorplan.tcl
-	@if CHECK_DB=$(FLOW_BUILD)/rotated.odb $(OPENROAD) flow/check/floorplan_check.tcl > $(FLOW_BUILD)/reports/rotated_check.txt; then \
-	  cat $(FLOW_BUILD)/reports/rotated_check.txt; echo "floorplan check passed a rotated macro"; exit 1; \
-	elif ! grep -q '^MISS orient .*R90' $(FLOW_BUILD)/reports/rotated_check.txt; then \
-	  cat $(FLOW_BUILD)/reports/rotated_check.txt; echo "floorplan check failed the rotated copy, but not on the rotation"; exit 1; \
+	@mkdir -p $(FLOW_BUILD)/reports
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  kind=$${fault%%:*}; name=$${fault#*:}; report=$(FLOW_BUILD)/reports/floorplan_$${kind}_check.txt; \
+	  CHECK_DB=$(FLOW_BUILD)/stitch.odb BAD_KIND=$$kind BAD_DB=$(FLOW_BUILD)/floorplan_$$kind.odb \
+	    $(OPENROAD) flow/check/bad_floorplan.tcl > $$report 2>&1 || { cat $$report; echo "no $$kind copy written"; exit 1; }; \
+	  if CHECK_DB=$(FLOW_BUILD)/floorplan_$$kind.odb $(OPENROAD) flow/check/floorplan_check.tcl >> $$report 2>&1; then \
+	    cat $$report; echo "floorplan check passed the $$kind copy"; exit 1; \
+	  elif ! grep -q "^MISS $$name[ :]" $$report; then \
+	    cat $$report; echo "floorplan check failed the $$kind copy, but not on $$name"; exit 1; \
+	  fi; \
+	  rm -f $(FLOW_BUILD)/floorplan_$$kind.odb; \
+	  grep "^MISS $$name[ :]" $$report; echo "floorplan check rejected the $$kind copy on $$name, as it must"; \
+	done
+	@grep -v die_area_um2 signoff/voxelizer.limits.toml > $(FLOW_BUILD)/reports/limits_without_die.toml
+	@report=$(FLOW_BUILD)/reports/floorplan_limits_check.txt; \
+	if CHECK_LIMITS=$(FLOW_BUILD)/reports/limits_without_die.toml CHECK_DB=$(FLOW_BUILD)/stitch.odb \
+	  $(OPENROAD) flow/check/floorplan_check.tcl > $$report 2>&1; then \
+	  cat $$report; echo "floorplan check passed without a die area goal"; exit 1; \
+	elif ! grep -q "^MISS die_area: .*no goal" $$report; then \
+	  cat $$report; echo "floorplan check failed without a die area goal, but not on die_area"; exit 1; \
 	else \
-	  grep '^MISS' $(FLOW_BUILD)/reports/rotated_check.txt; echo "floorplan check rejected the rotated macro, as it must"; \
+	  grep "^MISS die_area" $$report; echo "floorplan check rejected limits without a die area goal, as it must"; \
 	fi
 
 flow-clean:
@@ -105,7 +123,8 @@ signoff-early: global_place
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-rules check-rules-selftest check-clocks \
               check-clocks-selftest check-vt check-vt-selftest scan-sim scan-sim-selftest four-state-sim \
-              four-state-sim-selftest four-state-sim-netlist four-state-sim-netlist-selftest
+              four-state-sim-selftest four-state-sim-netlist four-state-sim-netlist-selftest check-abstract \
+              check-abstract-selftest
 signoff: finish views
 	@mkdir -p build/signoff
 	@failed=""; \

@@ -9,7 +9,28 @@ set report [open $reports/floorplan.txt w]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
 proc snap {value pitch} { return [expr {round($value / $pitch) * $pitch}] }
 
-# core from the netlist: cells with scan plus macros at 52%, 1.6:1 west to east
+# outline, fixed at RTL freeze: the frozen netlist's cells with scan (11,420.8 um2) and the macros (6,775.0 um2)
+# at 52% need a core of 35,011.5 um2, which 1.08 um of margin and a 1.6:1 die round to 554 rows. At that
+# height 1.6:1 falls on 4,432 sites, 1.3 um2 short of the outline goal, so the die takes one site more
+set die_rows 554
+set die_sites 4433
+set site_width 0.054
+set row_height 0.27
+set margin 1.08
+set die_width [expr {$die_sites * $site_width}]
+set die_height [expr {$die_rows * $row_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+set limits [read [open $flow_dir/../signoff/voxelizer.limits.toml]]
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmin\s*=\s*([\d.]+)\s*\nmax\s*=\s*([\d.]+)} $limits -> area_min area_max]} {
+  error "no goal on die_area_um2 in signoff/voxelizer.limits.toml"
+}
+if {$die_width * $die_height < $area_min || $die_width * $die_height > $area_max} {
+  error [format "die %.3f x %.3f um outside the outline goal" $die_width $die_height]
+}
+
+# the netlist must still fill the core to 52%
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -23,21 +44,14 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-set utilization 0.52
-set aspect 1.6
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - 52.0) > 0.5} { error [format "netlist fills %.1f%% of the frozen core" $utilization] }
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 set core [$block getCoreArea]
 set core_x1 [expr {[$core xMin] / double($dbu)}]
@@ -45,8 +59,9 @@ set core_y1 [expr {[$core yMin] / double($dbu)}]
 set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 puts $report [format "cells %d, cell area %.1f um2, macro area %.1f um2" $cell_count $cell_area $macro_area]
-puts $report [format "core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um" \
-  [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] [expr {($core_x2 - $core_x1) / ($core_y2 - $core_y1)}] $die_width $die_height]
+puts $report [format "die %.3f x %.3f um (%.4f:1, %.1f um2), core %.3f x %.3f um (%.3f:1)" $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] [expr {($core_x2 - $core_x1) / ($core_y2 - $core_y1)}]]
 puts $report [format "utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / (($core_x2 - $core_x1) * ($core_y2 - $core_y1))}]]
 
 # macros by master and name

@@ -1,6 +1,6 @@
-# floorplan and scan targets on a placed database: openroad -exit floorplan_check.tcl with CHECK_DB set
 set db_path $::env(CHECK_DB)
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set limits_path [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : [file join $flow_dir .. signoff voxelizer.limits.toml]}]
 read_db $db_path
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -17,47 +17,108 @@ proc item {name ok text} {
   }
 }
 
-# outline and utilization
+# placement grid from the rows
+set rows [$block getRows]
+if {![llength $rows]} { error "$db_path has no rows" }
+set site [[lindex $rows 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# die: the outline the chip sees
+set die [$block getDieArea]
+set die_width [$die dx]
+set die_height [$die dy]
+set die_aspect [expr {double($die_width) / $die_height}]
+# whole rows and sites cannot give exactly 1.6:1 inside the die area goal, so the width may
+# stand off 1.6 times the height by one site
+set aspect_off [expr {abs($die_width - 1.6 * $die_height)}]
+item die_aspect [expr {abs(5 * $die_width - 8 * $die_height) <= 5 * $site_width}] \
+  [format "die %.3f x %.3f um, %.4f:1, width off 1.6 times the height by %.3f um, one site (%.3f um) allowed" \
+    [expr {$die_width / $dbu}] [expr {$die_height / $dbu}] $die_aspect [expr {$aspect_off / $dbu}] [expr {$site_width / $dbu}]]
+item long_side [expr {$die_width > $die_height}] "long side west to east"
+
+set on_grid [expr {[$die xMin] == 0 && [$die yMin] == 0 && $die_width % $site_width == 0 && $die_height % $row_height == 0}]
+item die_grid $on_grid [format "origin %.3f %.3f, %.2f sites of %.3f um by %.2f rows of %.3f um" \
+  [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {double($die_width) / $site_width}] [expr {$site_width / $dbu}] \
+  [expr {double($die_height) / $row_height}] [expr {$row_height / $dbu}]]
+
+# die area goal from the sign-off limits
+set die_area [expr {$die_width * $die_height / ($dbu * $dbu)}]
+set goal_script {
+import sys, tomllib
+with open(sys.argv[1], "rb") as limits:
+    goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "die_area_um2"]
+if len(goals) != 1:
+    sys.exit(f"{len(goals)} goals on die_area_um2")
+print(float(goals[0]["min"]), float(goals[0]["max"]))
+}
+if {[catch {exec python3 -c $goal_script $limits_path} goal]} {
+  item die_area 0 [format "die %.1f um2, no goal read from %s: %s" $die_area $limits_path [lindex [split $goal \n] end]]
+} else {
+  lassign $goal area_min area_max
+  item die_area [expr {$die_area >= $area_min && $die_area <= $area_max}] [format "die %.1f um2, goal %.0f to %.0f um2" $die_area $area_min $area_max]
+}
+
+# core: inside the die, on the grid, holding every row
+proc inside {outer inner} {
+  return [expr {[$inner xMin] >= [$outer xMin] && [$inner yMin] >= [$outer yMin] && [$inner xMax] <= [$outer xMax] && [$inner yMax] <= [$outer yMax]}]
+}
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
-set aspect [expr {$core_width / $core_height}]
-item aspect [expr {abs($aspect - 1.6) <= 0.032}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
-item long_side [expr {$core_width > $core_height}] "long side west to east"
+set core_grid [expr {[$core xMin] % $site_width == 0 && [$core xMax] % $site_width == 0 && [$core yMin] % $row_height == 0 && [$core yMax] % $row_height == 0}]
+set outside 0
+foreach row $rows {
+  if {![inside $core [$row getBBox]] || [[$row getSite] getName] ne [$site getName]} { incr outside }
+}
+set margins [list [expr {([$core xMin] - [$die xMin]) / $dbu}] [expr {([$core yMin] - [$die yMin]) / $dbu}] \
+  [expr {([$die xMax] - [$core xMax]) / $dbu}] [expr {([$die yMax] - [$core yMax]) / $dbu}]]
+item core [expr {[inside $die $core] && $core_grid && $outside == 0}] \
+  [format "core %.3f x %.3f um (%.3f:1), %.3f %.3f %.3f %.3f um in from the die's west, south, east and north edges, %d of %d rows outside it or off its site" \
+    $core_width $core_height [expr {$core_width / $core_height}] {*}$margins $outside [llength $rows]]
 
-set cell_area 0.0
+# utilization of the frozen netlist, which sized the core
+set frozen_area 0.0
+set placed_area 0.0
 set added_area 0.0
 set added_cells 0
 set macro_area 0.0
 set scan_flops 0
 set plain_flops 0
 set macros {}
+set added_pattern {^((clkbuf|clkload|clknet|delaybuf|delaynet|cts)_.*|(hold|wire|rebuffer|split|clone|place|input|output|max_cap|max_length|load_slew|fanout|gate_clone)\d*)$}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  set name [$master getName]
+  if {[$inst isPlaced] && ![string match FILLER* $name] && [$master getType] ne "CORE_SPACER"} {
+    set placed_area [expr {$placed_area + $area}]
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
     continue
   }
-  if {[$master getType] ne "CORE"} continue
-  set name [$master getName]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} continue
   if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
-  # the planned 52% counts the synthesized cells with scan; the cells that placement repair, the clock
-  # trees and hold repair add are counted apart, so that the item holds at every stage
-  if {[regexp {^(clkbuf|clkload|clone|rebuffer|load_slew|wire|hold|split|input|output|delay)} [$inst getName]]} {
+  if {[regexp $added_pattern [$inst getName]]} {
     set added_area [expr {$added_area + $area}]
     incr added_cells
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set frozen_area [expr {$frozen_area + $area}]
   }
   if {[string match SDF* $name]} { incr scan_flops }
   if {[string match DFF* $name]} { incr plain_flops }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set added [expr {100.0 * $added_area / ($core_width * $core_height)}]
-item utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-  [format "synthesized cells and macros fill %.1f%% of the core (52%% planned); %d cells added by the flow take %.1f%% more" $utilization $added_cells $added]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {100.0 * ($frozen_area + $macro_area) / $core_area}]
+# the outline is fixed at RTL freeze, and a later RTL change moves ABC's mapping by up to about a percent of
+# cell area (0.6% for the scan-enable gates of the SRAM wrappers), so the netlist may fill the frozen core
+# to half a point either side of 52%, as the floorplan stage also allows
+set tolerance 0.5
+item utilization [expr {abs($utilization - 52.0) <= $tolerance}] \
+  [format "frozen cells and macros fill %.2f%% of the core (52%% +/- %.1f); all placed cells but fillers %.2f%%, of which %d cells added by the flow %.2f%%" \
+    $utilization $tolerance [expr {100.0 * $placed_area / $core_area}] $added_cells [expr {100.0 * $added_area / $core_area}]]
 
 # macros: ten, mirrored only, halos, north row and south pair
 item macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
@@ -110,7 +171,7 @@ foreach inst $macros {
   set y1 [expr {[$box yMin] - [$halo yMin]}]
   set x2 [expr {[$box xMax] + [$halo xMax]}]
   set y2 [expr {[$box yMax] + [$halo yMax]}]
-  foreach row_box [$block getRows] {
+  foreach row_box $rows {
     set rbox [$row_box getBBox]
     if {[$rbox xMin] < $x2 && [$rbox xMax] > $x1 && [$rbox yMin] < $y2 && [$rbox yMax] > $y1} { incr intruding }
   }
@@ -118,7 +179,6 @@ foreach inst $macros {
 item halo_rows [expr {$intruding == 0}] "$intruding rows reach into a macro halo"
 
 # pin sides
-set die [$block getDieArea]
 proc pin_side {bterm} {
   global die
   foreach bpin [$bterm getBPins] {
@@ -194,8 +254,8 @@ foreach getter {getMinRoutingLayer getMaxRoutingLayer getMinLayerForClock getMax
   set layer [$tech findRoutingLayer $level]
   lappend layers [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
 }
-# the floorplan gives clocks M4 to M7 for the placement estimates; the routing stages narrow them to M5 to M7
-item routing_layers [expr {[lrange $layers 0 1] eq {M2 M7} && [lindex $layers 2] in {M4 M5} && [lindex $layers 3] eq "M7"}] "signals [lindex $layers 0] to [lindex $layers 1], clocks [lindex $layers 2] to [lindex $layers 3], M8 and M9 left to the grid"
+item routing_layers [expr {$layers eq {M2 M7 M5 M7}}] \
+  "signals [lindex $layers 0] to [lindex $layers 1], clocks [lindex $layers 2] to [lindex $layers 3] (M2 to M7 and M5 to M7 required), M8 and M9 left to the grid"
 
 # scan flops
 item scan_flops [expr {$scan_flops > 0 && $plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops without scan"
@@ -231,25 +291,32 @@ proc first_stage {inst} {
   }
   return 0
 }
-# next element of a chain: the scan flop whose SI the net reaches, through buffers, inverters and hold
-# repair's delay cells, or a scan_out port
+# next element of a chain: the scan flop whose SI the net reaches, or a scan_out port, through the
+# buffers, inverters and delay cells that repair puts on the scan path after the stitch. Each entry
+# carries the cells crossed and the inverters among them.
 proc follow {net} {
-  set nets [list $net]
+  set nets [list [list $net 0 0]]
+  set seen [dict create $net 1]
   set found {}
-  for {set count 0} {$count < 4096 && [llength $nets]} {incr count} {
-    set nets [lassign $nets net]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net crossed inverters
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $crossed $inverters] }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend found [list flop $inst $crossed $inverters]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set inverting [string match INV* $master]
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          set next [$output getNet]
+          if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen $next]} continue
+          dict set seen $next 1
+          lappend nets [list $next [expr {$crossed + 1}] [expr {$inverters + $inverting}]]
         }
       }
     }
@@ -258,33 +325,49 @@ proc follow {net} {
 }
 set stitched 0
 set chain_misses {}
-set on_chains 0
+set on_chains {}
+set crossed_cells 0
+set inverted_links 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set want [expr {$chain < 14 ? "clk_core" : "clk_fabric"}]
   set out [$block findBTerm "scan_out\[$chain\]"]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   set length 0
   set clocks {}
   set last NULL
   set ended NULL
+  set problem ""
   while {$net ne "NULL" && $length <= $scan_flops} {
     set next [follow $net]
-    if {[llength $next] != 1} break
-    lassign [lindex $next 0] kind object
+    if {[llength $next] != 1} {
+      set problem "[llength $next] successors after flop $length"
+      break
+    }
+    lassign [lindex $next 0] kind object crossed inverters
+    incr crossed_cells $crossed
+    if {$inverters % 2} {
+      incr inverted_links
+      set problem "odd inverters after flop $length"
+    }
     if {$kind eq "port"} { set ended $object; break }
+    if {[dict exists $on_chains $object]} {
+      set problem "[$object getName] reached twice"
+      break
+    }
+    dict set on_chains $object $chain
     set last $object
     incr length
     dict set clocks [clock_of $last] 1
     set net [[$last findITerm QN] getNet]
   }
   if {$length} { incr stitched }
-  incr on_chains $length
-  if {!$length || $ended ne $out || [dict keys $clocks] ne [list $want] || [first_stage $last]} {
-    lappend chain_misses "$chain: $length flops on [dict keys $clocks]"
+  if {!$length || $ended ne $out || $problem ne "" || [dict keys $clocks] ne [list $want] || [first_stage $last]} {
+    lappend chain_misses [string trim "$chain: $length flops on [expr {[dict size $clocks] ? [dict keys $clocks] : "no clock"}], $problem" ", "]
   }
 }
-item chains [expr {$stitched == 16 && ![llength $chain_misses] && $on_chains == $scan_flops}] \
-  "$stitched of 16 chains stitched, $on_chains of $scan_flops scan flops on them, misses: [lrange $chain_misses 0 3]"
+item chains [expr {$stitched == 16 && ![llength $chain_misses] && [dict size $on_chains] == $scan_flops}] \
+  "$stitched of 16 chains stitched, [dict size $on_chains] of $scan_flops scan flops on them, $crossed_cells buffers, inverters and delay cells crossed, $inverted_links links inverted, misses: [lrange $chain_misses 0 3]"
 
 if {$misses} {
   puts "FLOORPLAN CHECK FAILED: $misses misses"
