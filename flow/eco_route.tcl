@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] backend.tcl]
 source $flow_dir/route_checks.tcl
 
 # first ECO step on the routed database: a leaf buffer of its own for registers that stand far from their
-# clock leaf, slew, capacitance, setup and hold repair with new and resized cells, one more VDD strap at
-# the north edge, then every signal and clock wire routed again from the global routes. In the fourth pass, an incremental detailed route of 113 new
+# clock leaf, slew, capacitance, setup and hold repair with new and resized cells, then every signal and clock wire routed again from the global routes. In the fourth pass, an incremental detailed route of 113 new
 # and resized cells among the old wires stopped at 70 violations, 36 of them shorts (runs/route-4.rst);
 # the router ends clean from guides alone, as in the detailed-routing stage.
 read_db $build/detail_route.odb
@@ -160,72 +159,6 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-# the grid's last VDD M8 strap ends 9.2 um below the core's north edge, so the rows above it drew through two
-# M5 straps from it, and sign-off read 3.57% of drop at the north-west corner in the fourth pass. One more VDD
-# strap goes there, on the same M6 period as the others and at least half a micron inside the core's edge, with the via
-# stacks of the strap below repeated at each M5 and M9 strap that it crosses. A sign-off IR run on the fourth
-# pass's final database with such a strap, there built by pdngen, read VDD 2.00% and VSS 2.61% (runs/eco-4.rst).
-proc north_vdd_strap {block} {
-  set tech [ord::get_db_tech]
-  set net [$block findNet VDD]
-  set m5 [$tech findLayer M5]
-  set m8 [$tech findLayer M8]
-  set m6_grid [$block findTrackGrid [$tech findLayer M6]]
-  set tracks [$m6_grid getGridY]
-  set period [expr {[lindex $tracks 5] - [lindex $tracks 0]}]
-  set core_top [[$block getCoreArea] yMax]
-  set dbu [$block getDbUnitsPerMicron]
-  # the highest VDD M8 strap and the M5 shapes of the net
-  set last {}
-  set m5_boxes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      if {[$box getTechLayer] eq $m8 && ($last eq "" || [$box yMin] > [[lindex $last 0] yMin])} { set last [list $box] }
-      if {[$box getTechLayer] eq $m5} { lappend m5_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-    }
-  }
-  if {$last eq ""} { error "VDD has no M8 strap" }
-  set last [lindex $last 0]
-  set half [expr {([$last yMax] - [$last yMin]) / 2}]
-  set old_centre [expr {([$last yMin] + [$last yMax]) / 2}]
-  set limit [expr {$core_top - $dbu / 2 - $half}]
-  set steps [expr {int(floor(double($limit - $old_centre) / $period))}]
-  set shift [expr {$steps * $period}]
-  if {$shift < 2 * $half + 4 * $dbu} { return [list 0 0 0 "none: the last VDD M8 strap is within [expr {($core_top - [$last yMax]) / double($dbu)}] um of the core's edge"] }
-  set centre [expr {$old_centre + $shift}]
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $m8 [$last xMin] [expr {$centre - $half}] [$last xMax] [expr {$centre + $half}] STRIPE
-  set stacks 0
-  set arrays 0
-  foreach old [$net getSWires] {
-    if {$old eq $swire} continue
-    foreach box [$old getWires] {
-      if {![$box isVia]} continue
-      lassign [$box getViaXY] x y
-      if {$y != $old_centre} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        # an M8 to M9 array, whose M9 strap runs the core's height
-        odb::dbSBox_create $swire [$box getBlockVia] $x [expr {$y + $shift}] STRIPE
-        incr arrays
-        continue
-      }
-      # a stack from M5, where the M5 strap reaches the new strap with the via's enclosure
-      set covered 0
-      foreach m5_box $m5_boxes {
-        lassign $m5_box x1 y1 x2 y2
-        if {$x1 <= $x && $x <= $x2 && $y1 <= $centre - $half && $y2 >= $centre + $half} { set covered 1; break }
-      }
-      if {!$covered} continue
-      odb::dbSBox_create $swire $via $x [expr {$y + $shift}] STRIPE
-      if {[$via getName] eq "VIA56"} { incr stacks }
-    }
-  }
-  return [list [expr {$centre / double($dbu)}] $stacks $arrays [format "VDD M8 strap added at y %.3f um, %d stacks to M5, %d arrays to M9" [expr {$centre / double($dbu)}] $stacks $arrays]]
-}
-lassign [north_vdd_strap $block] strap_centre strap_stacks strap_arrays strap_line
-puts "grid: $strap_line"
 
 set route_start [clock seconds]
 detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
@@ -247,7 +180,6 @@ write_stage_report eco_route [list \
     "cells added or resized: $changed" \
     "registers over $clock_slew_ps ps of clock slew at TT: [llength $far], given $new_leaves new leaf buffers"] \
     $leaf_lines [list [slvt_line $block]]] \
-  "grid" [list $strap_line] \
   "routing" [list \
     "nets whose wires were removed: $destroyed" \
     "router violations: $violations (eco_route_drc.rpt)" \

@@ -127,6 +127,78 @@ foreach obstruction $blocks { odb::dbObstruction_destroy $obstruction }
 foreach entry $reserved { odb::dbObstruction_create $block {*}$entry }
 foreach entry $halos { [lindex $entry 0] setHalo {*}[lrange $entry 1 end] 0 }
 
+# the grid's last VDD M8 strap ends about 9 um below the core's north edge, so the rows above it drew through
+# two M5 straps from it, and sign-off read 3.57% of drop at the north-west corner in the fourth pass. One more
+# VDD strap goes there, on the same M6 period as the others and at least half a micron inside the core's edge,
+# with the via stacks of the strap below repeated at each M5 and M9 strap that it crosses
+proc north_vdd_strap {block} {
+  set tech [ord::get_db_tech]
+  set net [$block findNet VDD]
+  set m5 [$tech findLayer M5]
+  set m8 [$tech findLayer M8]
+  set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+  set tracks [$m6_grid getGridY]
+  set period [expr {[lindex $tracks 5] - [lindex $tracks 0]}]
+  set core_top [[$block getCoreArea] yMax]
+  set dbu [$block getDbUnitsPerMicron]
+  # the highest VDD M8 strap and the M5 shapes of the net
+  set last {}
+  set m5_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[$box getTechLayer] eq $m8 && ($last eq "" || [$box yMin] > [[lindex $last 0] yMin])} { set last [list $box] }
+      if {[$box getTechLayer] eq $m5} { lappend m5_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  if {$last eq ""} { error "VDD has no M8 strap" }
+  set last [lindex $last 0]
+  set half [expr {([$last yMax] - [$last yMin]) / 2}]
+  set old_centre [expr {([$last yMin] + [$last yMax]) / 2}]
+  set limit [expr {$core_top - $dbu / 2 - $half}]
+  set steps [expr {int(floor(double($limit - $old_centre) / $period))}]
+  set shift [expr {$steps * $period}]
+  if {$shift < 2 * $half + 4 * $dbu} { return [list 0 0 0 "none: the last VDD M8 strap is within [expr {($core_top - [$last yMax]) / double($dbu)}] um of the core's edge"] }
+  set centre [expr {$old_centre + $shift}]
+  foreach other [[$block findNet VSS] getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+      if {[$box yMax] + $dbu > $centre - $half && [$box yMin] - $dbu < $centre + $half} { error "north VDD strap at [expr {$centre / double($dbu)}] um within 1 um of a VSS M8 strap" }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $m8 [$last xMin] [expr {$centre - $half}] [$last xMax] [expr {$centre + $half}] STRIPE
+  set stacks 0
+  set arrays 0
+  foreach old [$net getSWires] {
+    if {$old eq $swire} continue
+    foreach box [$old getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] x y
+      if {$y != $old_centre} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        # an M8 to M9 array, whose M9 strap runs the core's height
+        odb::dbSBox_create $swire [$box getBlockVia] $x [expr {$y + $shift}] STRIPE
+        incr arrays
+        continue
+      }
+      # a stack from M5, where the M5 strap reaches the new strap with the via's enclosure
+      set covered 0
+      foreach m5_box $m5_boxes {
+        lassign $m5_box x1 y1 x2 y2
+        if {$x1 <= $x && $x <= $x2 && $y1 <= $centre - $half && $y2 >= $centre + $half} { set covered 1; break }
+      }
+      if {!$covered} continue
+      odb::dbSBox_create $swire $via $x [expr {$y + $shift}] STRIPE
+      if {[$via getName] eq "VIA56"} { incr stacks }
+    }
+  }
+  return [list [expr {$centre / double($dbu)}] $stacks $arrays [format "VDD M8 strap added at y %.3f um, %d stacks to M5, %d arrays to M9" [expr {$centre / double($dbu)}] $stacks $arrays]]
+}
+lassign [north_vdd_strap $block] strap_centre strap_stacks strap_arrays strap_line
+puts "grid: $strap_line"
+
 # grid shapes on M6 and M7 keep the layer's spacing from every reserved track
 set reserved_tracks {}
 foreach {name step} {M6 5 M7 3} {
@@ -180,6 +252,7 @@ foreach net {VDD VSS} {
 }
 
 set grid_report [open $reports/pdn.txt w]
+puts $grid_report "north edge: $strap_line"
 puts $grid_report "grid shapes on M6 and M7 checked: $checked, within spacing of a reserved track: $intruders"
 close $grid_report
 if {$intruders} { error "$intruders grid shapes within spacing of a reserved track" }
