@@ -53,9 +53,7 @@ proc load_corners {names} {
 
 # the platform's clock wire is the M4 average; the trunk runs on M5
 proc set_wire_models {} {
-  global platform
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_estimate_rc
 }
 
 # layers and derating are set in the routing stages only, since the placer reads them too. The trunk of

@@ -33,11 +33,22 @@ proc read_constraints {path} {
   if {$failed} { error $message }
 }
 
+# wire estimates from the extraction of a routed pass (flow/layer_rc.tcl, runs/rc-measure.txt). Per layer
+# the platform's values were already close; what the estimate missed is detour and vias. On a sample of
+# 4,172 routed nets, extraction gave 1.079 times the placement estimate's wire capacitance on nets above
+# 5 fF, and 0.0338 kohm per um of half perimeter on nets above 50 um, vias included
+proc set_estimate_rc {} {
+  global flow_dir
+  source $flow_dir/layer_rc.tcl
+  set_wire_rc -signal -resistance 0.0338 -capacitance [expr {1.079 * 0.173609}]
+  set_wire_rc -clock -layer M5
+}
+
 proc load_timing {} {
-  global flow_dir platform
+  global flow_dir
   read_libraries
   read_constraints $flow_dir/../constraints/func.sdc
-  source $platform/setRC.tcl
+  set_estimate_rc
 }
 
 # one site beside scan flops, clock gates and cells of four or more inputs
@@ -57,9 +68,29 @@ proc padded_masters {} {
   return $masters
 }
 
+# clock tree cells get three sites a side: in the fourth pass, 92 shapes of tree nets left the M5 to M7
+# rule where the router jogged on M2 to M4 around crowded neighbours to reach a free M5 track
+proc tree_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend cells [$iterm getInst] }
+    }
+  }
+  return $cells
+}
+
 proc apply_padding {} {
   set masters [padded_masters]
   set_placement_padding -masters $masters -left 1 -right 1
+  set tree {}
+  foreach inst [tree_cells] {
+    set found [sta::find_instance [$inst getName]]
+    if {$found eq "NULL" || $found eq ""} { error "tree cell [$inst getName] not in the timing netlist" }
+    lappend tree $found
+  }
+  if {[llength $tree]} { set_placement_padding -instances $tree -left 3 -right 3 }
   return [llength $masters]
 }
 

@@ -32,10 +32,13 @@ global_route -start_incremental
 legalize global_route
 route_globally -end_incremental
 
+# the margin stands for what extraction still lost against global-route parasitics in the fourth pass
+# (13.8 ps at SS), measured before the estimates were set from extraction
 estimate_parasitics -global_routing
 set setup_iterations 500
+set setup_margin 10
 set hold_margin 10
-repair_timing -setup -max_iterations $setup_iterations -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_iterations -verbose
 repair_hold $hold_margin
 global_route -start_incremental
 legalize global_route
@@ -67,7 +70,7 @@ write_stage_report global_route [list \
     "trunk guides below M5 away from the net's pins: [llength $trunk_misses]" \
     "signal guides on M8 or M9: [llength $grid_misses]"] \
   "timing with global-route parasitics, before repair" $routed_timing \
-  "timing after repair (setup capped at $setup_iterations iterations, hold margin $hold_margin ps)" [timing_lines] \
+  "timing after repair (setup margin $setup_margin ps, capped at $setup_iterations iterations, hold margin $hold_margin ps)" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
 
 # overflow or antenna nets stop the stage; layer misses are listed and left to the rule check on the routed
