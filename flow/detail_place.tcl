@@ -11,8 +11,10 @@ set_dont_use [get_lib_cells */HB*]
 
 # reset synchronizers near their far loads. The core one drives in_ready (north) and out_valid (south)
 # through an AND each, and at the north edge its wire to out_valid alone took 270 ps of a 454 ps budget,
-# so it moves 40% of the way from out_valid to in_ready, which has 90 ps more. The fabric one moves
-# between the two pass-through columns, below the north row. Held in a placement region instead, they
+# so it moves 40% of the way from out_valid to in_ready, which has 90 ps more. The fabric one stands at
+# the west pass-through column beside its reset pin, so that the fabric tree's column leaves clock it:
+# midway between the columns, the tree hung it on a leaf 103 um away, whose own leaf buffer after routing
+# set the fabric clock's skew (83 ps at FF in the fourth pass). Held in a placement region instead, they
 # crashed the detailed placer once repair had run.
 proc ports {pattern} {
   set names {}
@@ -43,14 +45,8 @@ proc move_cells {pattern x y} {
 lassign [pin_centre out_valid] out_x out_y
 lassign [pin_centre in_ready] in_x in_y
 move_cells {u_sync_core.*} [expr {$out_x + 0.4 * ($in_x - $out_x)}] [expr {$out_y + 0.4 * ($in_y - $out_y)}]
-set north_bottom [$block getCoreArea]
-set north_bottom [$north_bottom yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [[$block getCoreArea] yCenter]} {
-    set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-move_cells {u_sync_fabric.*} [[$block getCoreArea] xCenter] [expr {$north_bottom - 8 * [$block getDbUnitsPerMicron]}]
+lassign [pin_centre rst_fabric_n] reset_x reset_y
+move_cells {u_sync_fabric.*} [expr {[[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron]}] $reset_y
 
 # the west pass-through column. Global placement pushed 41 of its flops up to 105 um east along the north
 # row's channels, where the fabric tree gave them leaves 80 ps earlier than the column's. Each first-stage
@@ -92,6 +88,58 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# pass-through clear nets. Repair left them with about 100 column gates a buffer over 41 um, which the
+# estimate passed and extraction read at 566 ps of slew against 320 in the fourth pass. A fanout bound for
+# the whole design instead strung chains of fanout buffers on the loop's select nets (-304 ps at SS), so
+# only these nets are split, into groups of at most 24 gates along the column, a buffer beside each group.
+set clear_load_limit 24
+set clear_buffers 0
+set clear_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $clear_load_limit} continue
+  set outside 0
+  foreach iterm $loads {
+    if {![string match u_map.* [[$iterm getInst] getName]]} { incr outside }
+  }
+  if {$outside} continue
+  lappend clear_nets $net
+}
+foreach net $clear_nets {
+  set placed {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $y $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {int(ceil([llength $placed] / double($clear_load_limit)))}]
+  set size [expr {int(ceil([llength $placed] / double($groups)))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry y x name
+      lappend pins [sta::find_pin $name]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+      -buffer_name clear_buffer_$clear_buffers -net_name clear_net_$clear_buffers
+    incr clear_buffers
+  }
+}
+puts "pass-through clear nets: [llength $clear_nets] nets over $clear_load_limit loads split by $clear_buffers buffers"
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 apply_padding
