@@ -24,11 +24,45 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # the model carries the tree's latency, not the source's
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+
+  # insertion delay of each clock as the model sees it, late arrival of the rising edge at each sink
+  set ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+  set clocks_file [open $views/${top}_${corner}_clocks.txt w]
+  puts $clocks_file "clock insertion delay at $corner, propagated through the routed tree, in ps"
+  puts $clocks_file [format "%-12s %6s %8s %8s" clock sinks mean max]
+  foreach name [lsort [lmap clock [all_clocks] { get_property $clock name }]] {
+    set clock [get_clocks $name]
+    set edge [expr {[lindex [$clock waveform] 0] * 1e12}]
+    set delays {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival * $ps) > 1e6} { error "no clock arrival at [get_full_name $pin]" }
+      lappend delays [expr {$arrival * $ps - $edge}]
+    }
+    if {![llength $delays]} { error "clock $name reaches no register" }
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$delays]] / [llength $delays]}]
+    puts $clocks_file [format "%-12s %6d %8.1f %8.1f" $name [llength $delays] $mean [tcl::mathfunc::max {*}$delays]]
+  }
+  close $clocks_file
   exit
 }
 
-# layout views: abstract, GDS, netlist, parasitics and constraints
-write_abstract_lef -bloat_occupied_layers $views/$top.lef
+# shift-mode constraints in a session of their own, on the layout session's parasitics
+if {[info exists ::env(VIEW_MODE)]} {
+  if {$::env(VIEW_MODE) ne "shift"} { error "VIEW_MODE must be shift" }
+  foreach path [corner_libraries SS] { read_liberty $path }
+  foreach macro $macros { read_liberty $platform/lib/NLDM/$macro.lib }
+  set_wire_models
+  read_spef $views/$top.spef
+  set ::clock_tree_built 1
+  read_constraints $flow_dir/../constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/${top}_shift.sdc
+  exit
+}
+
+# layout views: abstract, GDS, netlist, parasitics and functional constraints
+source $flow_dir/abstract.tcl
 file copy -force $build/final.gds $views/$top.gds
 
 foreach path [corner_libraries SS] { read_liberty $path }
@@ -40,4 +74,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/$top.spef
 read_spef $views/$top.spef
 read_built_constraints
-write_sdc -no_timestamp $views/$top.sdc
+write_sdc -no_timestamp $views/${top}_func.sdc
+
+# the abstract must read back as a block with every port of the database
+read_lef $views/$top.lef
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL" || ![$master isBlock]} { error "$views/$top.lef reads back without a block $top" }
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$master findMTerm [$bterm getName]] eq "NULL"} { lappend missing [$bterm getName] }
+}
+if {[llength $missing]} { error "[llength $missing] ports missing from $views/$top.lef, such as [lrange $missing 0 3]" }

@@ -3,7 +3,8 @@
 BACKEND := flow/backend.tcl $(COMMON)
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts global_route detail_route eco_route eco finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS))
+.PHONY: cts global_route detail_route eco_route eco finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS)) views-shift \
+        check-abstract check-abstract-selftest
 
 cts: detail_place
 	@$(STAGE) cts $(FLOW_BUILD)/cts.odb "$(FLOW_BUILD)/detail_place.stamp flow/cts.tcl $(BACKEND)" \
@@ -33,15 +34,46 @@ finish: eco
 	  $(OPENROAD) flow/finish.tcl
 
 # one session for the layout views, then one for each corner's timing view
-views: $(addprefix views-,$(VIEW_CORNERS))
+views: $(addprefix views-,$(VIEW_CORNERS)) views-shift
 
 views-layout: finish
-	@$(STAGE) views $(FLOW_BUILD)/views/voxelizer.sdc "$(FLOW_BUILD)/finish.stamp flow/views.tcl $(BACKEND)" \
+	@$(STAGE) views $(FLOW_BUILD)/views/voxelizer_func.sdc "$(FLOW_BUILD)/finish.stamp flow/views.tcl flow/abstract.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/views.tcl
 
 $(addprefix views-,$(VIEW_CORNERS)): views-%: views-layout
 	@$(STAGE) views_$* $(FLOW_BUILD)/views/voxelizer_$*.lib "$(FLOW_BUILD)/views.stamp flow/views.tcl $(BACKEND)" \
 	  env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl
+
+views-shift: views-layout
+	@$(STAGE) views_shift $(FLOW_BUILD)/views/voxelizer_shift.sdc "$(FLOW_BUILD)/views.stamp flow/views.tcl constraints/shift.sdc $(BACKEND)" \
+	  env VIEW_MODE=shift $(OPENROAD) flow/views.tcl
+
+# reserved M6 and M7 tracks left free by the abstract, counted on the routed block's track grid
+ABSTRACT_LEF ?= $(FLOW_BUILD)/views/voxelizer.lef
+TRACKS_DEF ?= $(FLOW_BUILD)/final.def
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+check-abstract: views-layout
+	python3 flow/check/abstract_tracks.py $(ABSTRACT_LEF) $(TECH_LEF) $(TRACKS_DEF)
+
+# the tool's bloated abstract and the flow's abstract without its design-rule width must both fail on
+# covered tracks of each layer; the second holds the tracks to the wide spacing of the cover
+check-abstract-selftest: views-layout
+	CHECK_DB=$(ROUTED_DB) BAD_LEF=$(FLOW_BUILD)/abstract_bloated.lef $(CHECK_OPENROAD) flow/check/bad_abstract.tcl
+	sed 's/ DESIGNRULEWIDTH [0-9.]* ;/ ;/' $(ABSTRACT_LEF) > $(FLOW_BUILD)/abstract_wide.lef
+	@for bad in bloated wide; do \
+	  report=$(FLOW_BUILD)/reports/abstract_$${bad}_check.txt; \
+	  if python3 flow/check/abstract_tracks.py $(FLOW_BUILD)/abstract_$$bad.lef $(TECH_LEF) $(TRACKS_DEF) > $$report; then \
+	    cat $$report; echo "abstract check passed the $$bad abstract"; exit 1; \
+	  fi; \
+	  for layer in M6 M7; do \
+	    if grep -q '^MISS input' $$report || ! grep -q "^MISS $$layer: .* [1-9][0-9]* covered$$" $$report; then \
+	      head -n 20 $$report; echo "abstract check failed the $$bad abstract, but not on covered $$layer tracks"; exit 1; \
+	    fi; \
+	  done; \
+	  grep '^MISS' $$report; \
+	done
+	@echo "abstract check rejected the bloated abstract and the wide cover, as it must"
 
 # the route checks must name every fault planted in memory in the globally routed database
 route-checks-selftest: global_route
