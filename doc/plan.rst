@@ -174,7 +174,7 @@ Clocks and resets
 Floorplan
 =========
 
-The block is a rectangle at 1.6:1 with the long side west to east. The core is sized so that the synthesized cells with scan flops plus the macros fill 52% of it. The outline is fixed by the frozen RTL (commit 4e46df5): 86,993 cells after scan with 11,420.8 um2 of area and 6,775.0 um2 of macros give the core and die below (floorplan stage of the second routing pass).
+The die is the outline that the chip sees: a rectangle at 1.6:1 with the long side west to east, on the placement grid of 0.054 um sites and 0.270 um rows, with the core 1.08 um inside each edge. The outline was fixed at RTL freeze (commit 4e46df5). Its 86,993 cells after scan, with 11,420.8 um2 of area, and 6,775.0 um2 of macros need a core of 35,011.5 um2 at 52%, and a 1.6:1 die round that to 554 rows. On that height 1.6:1 falls on 4,432 sites, whose die of 35,798.7 um2 is just short of the outline goal of 35,800 to 35,900 um2 (one row more gives 35,928 um2), so the die takes one site more.
 
 .. list-table::
    :header-rows: 1
@@ -183,25 +183,36 @@ The block is a rectangle at 1.6:1 with the long side west to east. The core is s
      - width (um)
      - height (um)
      - area (um2)
-   * - core
-     - 236.628
-     - 147.960
-     - 35,011.5
-   * - die
-     - 238.788
-     - 150.120
-     - 35,846.9
+     - aspect
+   * - die, 4,433 sites by 554 rows
+     - 239.382
+     - 149.580
+     - 35,806.8
+     - 1.6004:1
+   * - core, 4,393 sites by 546 rows
+     - 237.222
+     - 147.420
+     - 34,971.3
+     - 1.609:1
 
-The core's aspect ratio is 1.599:1 and its utilization 52.0%. The margin between die and core is 1.08 um on each side.
+The floorplan stage builds this outline and stops if the netlist fills the core to more than half a point from 52%. The netlist of the present RTL, whose SRAM wrappers gate their enables with ``scan_en``, has 85,987 cells after scan with 11,350.9 um2, which fill 51.8% of the core (floorplan stage of the fifth pass). The RTL change moved ABC's mapping by 0.6% of cell area.
 
 Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 19.5 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 209.1 um wide with its channels. It starts 9 um from the core's west edge, which leaves room for the west pass-through column, and ends 18.5 um from the east edge. The ingress channel was 10 um wide, with the row centred, until the third routing pass, in which the registered write port's flops filled it and global routing overflowed 484 tracks there (runs/route-3.rst). The macros east of the channel kept their places when it was widened. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Beside the halo at the pin edge of each 64x256 RAM, a soft placement blockage 2.16 um wide keeps global placement out and leaves room for the hold buffers at those pins, which the legalizer may use. Tap cells stand every 25 um.
 
-The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is held in a region of 8 by 4.3 um near its far loads. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands between the two pass-through columns, below the north row. The lane stripes of the architecture are not fenced: flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to trace a lane's logic.
+The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is placed near its far loads before repair. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands at the west pass-through column beside ``rst_fabric_n``, so that the fabric tree clocks it from a column leaf. Midway between the columns, as it stood until the fourth pass, it was 103 um from any leaf, and the leaf buffer of its own that the ECO stage then gave it set the fabric clock's skew (83.0 ps at FF). Its clear reaches the east column over a buffered wire, which the 1 ns fabric period allows.
+
+The lanes are placed by timing-driven global placement, not in fenced stripes, because flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to fence a lane's logic.
 
 Routing and power
 -----------------
 
-Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fifth M6 track and every third M7 track, counted from the first track at the die's lower-left corner, are reserved for the chip: 469 of 2,341 M6 tracks and 1,241 of 3,723 M7 tracks, each blocked across the die by an obstruction. The grid has M1 and M2 rails, M5 straps midway between two reserved M7 tracks, and M8 and M9 straps, with single-cut stacks from M5 to M8 that land between reserved tracks. The grid stage fails if any of its shapes lies within spacing of a reserved track (none of 13,398 in the fifth run of trial 2). The VDD M8 straps repeat every 10.24 um and the last one ends 9.2 um below the core's north edge, which left the rows above it at 3.57% of drop in the fourth routing pass; the ECO stage adds one more VDD M8 strap half a micron inside that edge, on the same M6 period and with the same single-cut stacks, which took the drop to 2.01% in a sign-off IR run (runs/eco-4.rst). The grid stage does not build it yet.
+Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fifth M6 track and every third M7 track, counted from the first track at the die's lower-left corner, are reserved for the chip: 468 of 2,337 M6 tracks and 1,247 of 3,740 M7 tracks on the present outline, each blocked across the die by an obstruction and left open in the abstract. The grid has M1 and M2 rails, M5 straps midway between two reserved M7 tracks, and M8 and M9 straps, with single-cut stacks from M5 to M8 that land between reserved tracks. The grid stage fails if any of its shapes lies within spacing of a reserved track (none of 16,612 in the fifth pass). The VDD M8 straps repeat every 10.24 um, and the last one of the regular pattern ends about 9 um below the core's north edge, which left the rows above it at 3.57% of drop in the fourth routing pass. The grid stage therefore adds one more VDD M8 strap half a micron inside that edge, on the same M6 period, with the single-cut stacks of the strap below repeated at each M5 strap and the M8 to M9 arrays at each M9 strap that it crosses (127 stacks and 12 arrays on the present outline). In a sign-off IR run on the fourth pass, such a strap took the drop to 2.01%.
+
+Sign-off's IR analysis takes each macro's power from Liberty and the workload's activity and adds the power given for it in the sign-off configuration (3 mW for each 128x64 register file and 256x32 RAM, 6 mW for each 64x256 RAM). A register file is thus analysed at 9.05 mW, a 256x32 RAM at 6.09 and a 64x256 RAM at 9.1, more than the requirement's figures for analysis alone. The grid is designed against the larger figures, so meeting 3% there meets it for the requirement's figures too.
+
+Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. In the fourth pass 92 shapes fell beyond it, jogs on M2 to M4 that took the net to a free M5 track. Tree cells therefore get three sites of placement padding on each side.
+
+Wire parasitics are estimated in placement, the clock-tree stage and global routing from values measured on the extraction of a routed pass (runs/rc-measure.txt). Fitted per layer over 96,940 routed nets, the extraction's resistance and capacitance per micron came close to the platform's values. The estimate was optimistic because of detours and vias: extraction gave 1.079 times the placement estimate's wire capacitance on nets above 5 fF, and 0.0338 kohm per micron of half perimeter, vias included, on nets above 50 um, against 0.0323 in the platform's estimate. The signal estimate uses those two figures, and each layer takes its measured values for global-route parasitics.
 
 Clock trees
 -----------
