@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the statement of work, by working concrete cases through it. Each finding below has a failing case. The plan already carries each fix, and the last column names the bench run, check or flow run that covers it. Findings 12 and 13 come from a second reading of the plan.
+The plan was reviewed before design work against the statement of work, by working concrete cases through it. Each finding below has a failing case. The plan already carries each fix, and the last column names the bench run, check or flow run that covers it. Findings 12 and 13 come from a second reading of the plan, and findings 17 to 21 from the fourth routed pass's sign-off and project checks.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ The plan was reviewed before design work against the statement of work, by worki
      - At 48,000 cells of 0.15 um2 and 6,775 um2 of macros, a core of 215 by 135 um is 48% utilized, not 52%.
      - medium
      - The core is about 207 by 130 um, and the outline is set from synthesis at RTL freeze.
-     - the floorplan check on the placed design (aspect ratio and utilization)
+     - the floorplan check on the placed and the final database (die aspect and area, utilization of the frozen cells)
    * - 11
      - The plan credited the throughput to the oldest job alone. A cycle model gives about 58% for one job alone and about 80% for the workload, so the margin comes from younger slots filling their partitions.
      - low
@@ -93,6 +93,31 @@ The plan was reviewed before design work against the statement of work, by worki
      - high
      - The egress slot is also kept decoded in the slot ring, each slot registers its issue request from its next state, the write-back fields are decoded a stage early in each slot, and the traversal unit, the slot ring and the leaf queue take a registered copy of the reset. With the loop datapath changes of trial 2 the placed design reaches -43.9 ps at SS.
      - trial 2 in the run records, fifth run
+   * - 17
+     - During scan shift the SRAM enables are driven by the shifting registers. On the fourth pass's routed netlist every one of the ten macros was enabled during shift, with unknown addresses and data (771 model messages), which corrupts the memories and makes the shift's power and the macro outputs unknown.
+     - medium
+     - Each SRAM wrapper holds its macro's enables low while ``scan_en`` is high.
+     - the scan shift simulation, which fails on any macro enable that is 1 or unknown during shift (all ten macros on the fourth pass's netlist) and passes on the fifth pass's; its failure test ties one enable to ``scan_en``
+   * - 18
+     - The plan made the core 1.6:1, so the die that the chip sees was 238.788 by 150.120 um, 1.591:1.
+     - low
+     - The die is 1.6:1 on the placement grid (4,433 sites by 554 rows, 1.6004:1) within the outline goal, and the core stands 1.08 um inside it.
+     - the floorplan check's die items; sign-off's goal on the die area
+   * - 19
+     - The fabric reset synchronizer stood midway between the pass-through columns, 103 um from any fabric leaf. Its own leaf buffer after routing clocked it 115.6 ps early, and the fabric clock's skew reached 83.0 ps at FF against 80.
+     - medium
+     - The synchronizer stands at the west column beside ``rst_fabric_n``, where a column leaf clocks it, and its clear reaches the east column over a buffered wire.
+     - ``make check-clocks`` on the fifth pass (clk_fabric skew 39.0 to 41.0 ps)
+   * - 20
+     - The pass-through clear nets left placement with about 100 gates a buffer over 41 um of the column, which the placement estimate passed and extraction read at 566 to 641 ps of slew against 320.
+     - medium
+     - Detailed placement builds the clear tree before repair, a buffer for each group of at most 24 gates and a driver for the group buffers. In the fifth pass the nets that repair left were split after it instead, which cleared the column's slew but left a chain of buffers on the reset that missed setup by 149.5 ps. A fanout bound for the whole design was tried and dropped, because it strung chains of fanout buffers on the loop's select nets.
+     - sign-off's electrical check on the fifth pass (no column pin over the limit); the tree built in placement has not been through a routed pass
+   * - 21
+     - The wire estimates of placement and global routing were optimistic: setup went from -28.1 ps placed to -76.3 ps extracted in the fourth pass. Detours and vias, which a per-micron estimate leaves out, explain it; the per-layer values were close to extraction.
+     - medium
+     - The estimates take values measured on the extraction of a routed pass, and setup is repaired at global route with a margin for what remains.
+     - runs/rc-measure.txt; the fifth pass's stage reports against its extraction
 
 Surviving mutants
 =================

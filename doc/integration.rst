@@ -4,19 +4,19 @@ Lousada-VOX integration
 
 The voxelizer is delivered as a hard block, ``voxelizer``, built flat in ASAP7 with ten SRAM macros. The chip carries four instances in one row from west to east. Jobs enter at the north edge, records leave at the south edge, and the map-update bus crosses the block from west to east on a separate clock, from one instance to the next. The behaviour at the ports is given in *Lousada-VOX interface*.
 
-Figures named as from the fourth pass come from the fourth routing pass with its two-step ECO stage (fourth pass, flow 65d218e). The release run has a new outline and moves the pins slightly, so its figures stand in a separate column, and those that only the run can give are to be filled from it.
+Figures named as from the fourth pass come from the fourth routing pass with its two-step ECO stage (fourth pass, flow 65d218e). The fifth pass has the new outline, which moves the pins slightly, so its figures stand in a separate column (fifth pass, commit 1413a28).
 
 Outline
 =======
 
-The block is a rectangle with the long side west to east, north up. Its origin is the lower-left corner of the die, and the core stands 1.08 um inside each die edge. Standard-cell rows are 0.270 um high on sites of 0.054 um. The release outline is fixed by the floorplan stage at 4,433 sites by 554 row heights for the die, within the outline goal of 35,800 to 35,900 um2.
+The block is a rectangle with the long side west to east, north up. Its origin is the lower-left corner of the die, and the core stands 1.08 um inside each die edge. Standard-cell rows are 0.270 um high on sites of 0.054 um. The outline is fixed by the floorplan stage at 4,433 sites by 554 row heights for the die, within the outline goal of 35,800 to 35,900 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - outline
      - fourth pass, flow 65d218e
-     - release run
+     - fifth pass
    * - die, width by height (um)
      - 238.788 by 150.120
      - 239.382 by 149.580
@@ -31,16 +31,16 @@ The block is a rectangle with the long side west to east, north up. Its origin i
      - (1.080, 1.080), (238.302, 148.500)
    * - cells and macros in the core
      - 52.0%
-     - (to be filled from the release run)
+     - 51.8% (floorplan stage)
 
 .. figure:: images/voxelizer.png
 
-   Routed block of the fourth pass (flow 65d218e), drawn from its DEF by flow/readme_picture.py (``make readme-picture``). The eight front macros stand along the north edge and the leaf-queue pair on the south edge. Cells are coloured by unit. Flat synthesis keeps the traversal's sub-unit names on its registers only, so most of its gates are shown as one group. The lines are the clock nets above the leaf level on M5 to M7.
+   Routed block of the fifth pass (commit 1413a28), drawn from its DEF by flow/readme_picture.py (``make readme-picture``). The eight front macros stand along the north edge and the leaf-queue pair on the south edge. Cells are coloured by unit. Flat synthesis keeps the traversal's sub-unit names on its registers only, so most of its gates are shown as one group. The lines are the clock nets above the leaf level on M5 to M7.
 
 Pins
 ====
 
-Signal pins on the north and south edges are on M5, the clock and reset pins of the west edge on M4, and the map bus on M6. Pins on M5 are 0.024 by 0.084 um, pins on M4 0.084 by 0.024 um, and the map pins 0.200 by 0.032 um, each touching its die edge. The release run places the pins by the same method, in the same regions and on the same layers, so only their coordinates move.
+Signal pins on the north and south edges are on M5, the clock and reset pins of the west edge on M4, and the map bus on M6. Pins on M5 are 0.024 by 0.084 um, pins on M4 0.084 by 0.024 um, and the map pins 0.200 by 0.032 um, each touching its die edge. The fifth pass places the pins by the same method, in the same regions and on the same layers, so only their coordinates move.
 
 .. list-table::
    :header-rows: 1
@@ -153,19 +153,19 @@ No block wire and no grid shape lies on a reserved track or within spacing of on
 
    * - reserved tracks
      - fourth pass, flow 65d218e
-     - release run
+     - fifth pass
    * - M6
      - 470 of 2,346
-     - (to be filled from the release run)
+     - 468 of 2,337
    * - M7
      - 1,244 of 3,731
-     - (to be filled from the release run)
+     - 1,247 of 3,740
    * - signal and clock shapes on M6 and M7 on or near a reserved track
      - 0 of 26,318
-     - (to be filled from the release run)
+     - 0 of 22,765
    * - grid shapes on M6 and M7 on or near a reserved track
      - 0 of 16,568
-     - (to be filled from the release run)
+     - 0 of 16,612
 
 The abstract leaves each reserved track open across the block, as wide as the wire plus the layer's minimum spacing on both sides, and covers the rest of M6 and M7 (*Views*). The abstract of the fourth pass differs. It covers each layer from M1 to M9 over the whole outline (``write_abstract_lef -bloat_occupied_layers``), the reserved tracks included, so a chip router reading it leaves them unused.
 
@@ -212,16 +212,16 @@ The block's static IR drop, counted from its M9 pins to the cells, is held to 3%
 
    * - figure
      - fourth pass, flow 65d218e, sign-off run
-     - release run
+     - fifth pass
    * - static IR drop, ``VDD``
      - 2.01% (14 mV), estimate
-     - (to be filled from the release run)
+     - 1.79% (12.6 mV), estimate
    * - static IR drop, ``VSS``
      - 2.61% (18.2 mV), estimate
-     - (to be filled from the release run)
+     - 2.63% (18.4 mV), estimate
    * - power on the ``+test=workload`` activity
      - 123.6 mW, estimate
-     - (to be filled from the release run)
+     - 123.5 mW, estimate
 
 Clocks
 ======
@@ -250,7 +250,7 @@ Both clocks are ideal at their pins and are built into trees inside the block, o
      - 30
      - 8
 
-Insertion delay is the arrival at the latest register or macro clock pin, and skew the spread from the earliest to the latest. The limits are 80 ps of skew and 350 ps of insertion delay at each corner. The figures below are the project's clock check (``make check-clocks``) on the routed wires and are to be updated from the release run.
+Insertion delay is the arrival at the latest register or macro clock pin, and skew the spread from the earliest to the latest. The limits are 80 ps of skew and 350 ps of insertion delay at each corner. The figures below are the project's clock check (``make check-clocks``) on the routed wires and come from the fourth and the fifth pass.
 
 .. list-table::
    :header-rows: 1
@@ -259,37 +259,37 @@ Insertion delay is the arrival at the latest register or macro clock pin, and sk
      - corner
      - insertion delay (ps), fourth pass, flow 65d218e
      - skew (ps), fourth pass, flow 65d218e
-     - insertion delay and skew, release run
+     - insertion delay and skew (ps), fifth pass
    * - ``clk_core``
      - SS
      - 296.0
      - 77.9
-     - (to be filled from the release run)
+     - 283.4 and 67.9
    * - ``clk_core``
      - TT
      - 237.8
      - 67.5
-     - (to be filled from the release run)
+     - 219.6 and 51.6
    * - ``clk_core``
      - FF
      - 207.9
      - 63.2
-     - (to be filled from the release run)
+     - 190.9 and 48.5
    * - ``clk_fabric``
      - SS
      - 239.4
      - 79.4
-     - (to be filled from the release run)
+     - 250.3 and 39.0
    * - ``clk_fabric``
      - TT
      - 210.3
      - 79.4
-     - (to be filled from the release run)
+     - 215.7 and 39.1
    * - ``clk_fabric``
      - FF
      - 198.6
      - 83.0, over the limit
-     - (to be filled from the release run)
+     - 201.3 and 41.0
 
 Each Liberty view carries its corner's insertion delay as the clock pins' minimum and maximum clock-tree path, with no source latency, and the chip balances its tree against those figures.
 
@@ -354,7 +354,7 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted while ``scan_en`` is high. There is no test-mode pin. The scan flops have only an inverted output, so a chain with an odd number of flops returns its input inverted at ``scan_out``.
 
-While ``scan_en`` is high, the scan flops take their scan inputs and the clock gates' test enable keeps the gated clocks running. From the release run's RTL on, ``scan_en`` also holds the SRAM macros' chip and write enables off, so shifting neither reads nor writes a macro. In the fourth pass's netlist the macro enables still follow the shifted requests. The macros are not on the chains.
+While ``scan_en`` is high, the scan flops take their scan inputs and the clock gates' test enable keeps the gated clocks running. From the fifth pass's RTL on, ``scan_en`` also holds the SRAM macros' chip and write enables off, so shifting neither reads nor writes a macro. In the fourth pass's netlist the macro enables still follow the shifted requests. The macros are not on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -363,22 +363,22 @@ While ``scan_en`` is high, the scan flops take their scan inputs and the clock g
      - clock
      - flops, fourth pass
      - inverting, fourth pass
-     - flops and inversion, release run
+     - flops and inversion, fifth pass
    * - 0 to 5, 7 to 13
      - ``clk_core``
      - 781 each
      - yes
-     - (to be filled from the release run)
+     - 781 each, inverting
    * - 6
      - ``clk_core``
      - 782
      - no
-     - (to be filled from the release run)
+     - 782, not inverting
    * - 14, 15
      - ``clk_fabric``
      - 273 each
      - yes
-     - (to be filled from the release run)
+     - 273 each, inverting
 
 The fourth pass has 11,481 scan flops. Chains are stitched by location after global placement and reordered within each chain after the clock tree is built, so their members change from run to run. The stitch stage's chain report gives each chain's length, and the chain trace of the scan shift simulation (``make scan-sim``) its inversion.
 

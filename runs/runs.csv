@@ -27,3 +27,8 @@ route-4-eco,2026-12-25,4e46df5 RTL with flow 6c4bd99,8,ECO stage with Vt swaps a
 eco-4-move,2026-12-25,4e46df5 RTL with an uncommitted flow/eco_route.tcl that preceded 94ff873 (far flops moved to their leaf; script edited during the run),8,ECO first step to detailed route and extraction; report section failed,86993,-192.0 at SS extracted (fabric reset path),-2.77,+21.6 SS / +5.8 FF,0,0 router violations,not recorded,runs/eco-4.rst
 eco-4-route,2026-12-25,4e46df5 RTL with flow 94ff873,8,ECO first step: 2 new leaf buffers; 764 cells added or resized; north VDD strap; every wire routed again,86993,-34.3 at SS extracted,-0.87,+23.5 SS / +6.2 FF,0,0 router violations,not recorded,runs/eco-4.rst
 eco-4,2026-12-25,4e46df5 RTL with flow 65d218e,8,ECO second step: 383 Vt swaps; new leaf flavours,86993,-33.5 at SS extracted,-0.40,+23.5 SS / +6.2 FF,0,0 (no net routed again),not recorded,runs/eco-4.rst
+route-5-fanout,2026-12-25,f1cc2ef RTL with set_max_fanout 24 in detailed placement (uncommitted; dropped before 2b0d51a),8,detailed placement; clock-tree stage stopped on a script error,85987,-304.6 at SS (placement estimate),-33.58,not measured,not run,not run,not measured,runs/route-5.rst
+trial-5-oldflow,2026-12-25,f1cc2ef RTL; global placement of 1413a28; detailed placement of 5d51c35 (3 threads),8,detailed placement,85987,-138.1 at SS (platform estimate),-9.70,not measured,not run,not run,not measured,runs/route-5.rst
+trial-5-oldgp,2026-12-25,f1cc2ef RTL; global and detailed placement of 5d51c35 (3 threads),8,detailed placement,85987,-104.3 at SS (platform estimate),-9.22,not measured,not run,not run,not measured,runs/route-5.rst
+route-5,2026-12-25,1413a28 (RTL f1cc2ef),8,make signoff: GDS and views; sign-off FAIL (slack and record) with electrical open; own checks pass but rules,85987,-149.5 at SS (sign-off),-8.84,-5.9 FF,0,0 router violations; DRC pass,12789,runs/route-5.rst
+trial-5-ticket,2026-12-25,1413a28 with the restructured ticket logic (3 threads),8,global routing (detailed routing stopped),84980,+10.0 at SS after global-route repair (-2.8 after detailed placement),0.00,+3.8 FF,0,not run,not measured,runs/route-5.rst

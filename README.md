@@ -2,50 +2,55 @@
 
 Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator. For each job, one oriented bounding box that covers a robot link over a trajectory segment, it walks an octree of the workspace depth-first in Z-order and returns every leaf that the box may overlap, as records of a 24-bit Morton key and an 8-bit leaf mask. Jobs arrive on a 128-bit valid/ready stream and records leave on a 64-bit stream. A 272-bit map-update bus passes through on its own clock. The block is one flat level, `voxelizer`, for ASAP7 at 1.1 GHz with ten SRAM macros, and the chip carries four copies.
 
-![Routed layout after the ECO stage](doc/images/eco-4-layout.png)
+![The routed block by unit](doc/images/voxelizer.png)
 
-Routed layout of the fourth pass after its two-step ECO stage (frozen RTL 4e46df5, flow 65d218e), routing layers M2 to M7 from the GDS: the descriptor queue at the north-west corner beside the widened ingress channel, the job-table macros across the spine channel and the five stack macros along the north edge, the leaf-queue pair on the south edge, and the cells in the middle band. Drawn by flow/layout_picture.py.
-
-## Status
-
-The block is not signed off. RTL freeze is declared at commit 4e46df5, and the outline follows from the frozen design (doc/plan.rst, Floorplan): a core of 236.628 by 147.960 um (1.599:1, 35,011.5 um2) in a die of 238.788 by 150.120 um (35,846.9 um2), with 86,993 cells after scan and ten macros at 52.0%. From here an RTL change needs a reason from a report, a review or a failing test.
-
-The fourth pass (runs/route-4.rst) ran `make signoff` on the frozen RTL from synthesis to GDS, the hand-off views, the sign-off command in both modes and every own check. Its ECO stage now has two steps (runs/eco-4.rst). The first (flow/eco_route.tcl) gives registers far from their clock leaf a leaf buffer of their own, repairs slew, setup and hold with new cells (764 added or resized), adds a VDD M8 strap along the north edge, and routes every wire again from the global routes, with no router violation. The second (flow/eco.tcl) makes Vt swaps and gives each new leaf buffer the Vt flavour that puts its registers nearest the clock's mean. The sign-off command, run by `make signoff SIGNOFF_ARGS=--record` on flow 65d218e, passed 25 checks, among them IR drop (VDD 2.01%, VSS 2.61%), clocks (clock slew 52.2 ps at TT, port skew), DRC, LVS, parasitics, routing, equivalence, gate-level simulation, crossings, structure, bench, coverage, mutants and power; slack and electrical stayed open on their pending rows, and clocks failed only on its stale pending row. With that row removed, a second run on the same database ended `SIGNOFF OPEN` with 27 checks passing (record among them) and slack and electrical open (excerpt of both runs in runs/eco-4-signoff.txt). Every miss stands in signoff/pending with its figure.
-
-Open:
-
-- Setup: -33.5 ps at SS at sign-off, 30 of 24,077 endpoints (0.40 ns in all), on the scheduler's slot tickets (`g_slot[7].ticket[10]`). The ECO stage's repair reached +10.9 ps on estimated parasitics, and the new routes took it to -34.3. Hold is met in both modes (+6.2 ps at FF).
-- Slew: 99 pins over the limit at every corner, worst 566 ps at SS and 641 at FF against 320, on the west pass-through column's clear nets (about 100 loads on one buffer over 41 um of the column), which the ECO repair passed on estimated parasitics. 216 pins at SS before the new ECO stage.
-- The project's clock check (`make check-clocks`) misses clk_fabric skew at FF: 83.0 ps against 80, from the fabric reset synchronizer's new leaf (115.6 ps) to the latest column flop (198.6 ps); 79.4 ps at SS and TT. Sign-off's port-skew item for clk_fabric passes with 0.3 ps to spare at FF (49.7 ps against 50).
-- The project's rule check finds 92 clock shapes above the leaf level off M5 to M7 (`make check-rules`), short jogs on M2 to M4 just beyond its pin-access reach; padding, reserved tracks and routing pass.
-- The grid stage does not build the north VDD strap; the ECO stage adds it.
-- `make signoff` has not run uninterrupted from a clean checkout: the fourth pass ran it in restarted invocations, and the ECO stage and everything after it were run again on that pass's detailed route.
-- The lane stripes of the floorplan are not fenced.
-- Sign-off adds each macro's power from the configuration to its Liberty power, where the requirements give the figure for analysis alone (signoff/pending, macro_power).
-
-Figures come from the run named in each row. The ECO stage and everything after it ran at commit 65d218e on the fourth pass's detailed route (stages through detailed routing of commit b1f785c, RTL 4e46df5). The first routed pass used RTL daad15c.
+The routed block of the fifth pass (commit 1413a28): the ten SRAM macros, the cells coloured by unit, and the clock nets above the leaf level on M5 to M7. Drawn by flow/readme_picture.py (`make readme-picture`).
 
 ## Targets and measured results
 
+Figures are from the fifth pass (runs/route-5.rst): commit 1413a28 (RTL f1cc2ef) through `make signoff` in one build folder, stage by stage, with the sign-off command's run and every own check on its final database (excerpts in runs/route-5-signoff.txt and runs/route-5-checks.txt). Figures that rest on the typical-only SRAM models are estimates.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup -33.5 ps at SS (TNS -0.40 ns, 30 of 24,077 endpoints); hold met in both modes (+6.2 ps at FF); output and input budgets met | fourth pass with the two-step ECO stage (flow 65d218e), sign-off run (runs/eco-4-signoff.txt) |
-| port skew | sign-off's port-skew limits | pass; clk_core 38.1 ps at SS (limit 45.5), clk_fabric 49.7 ps at FF (limit 50) | fourth pass with the two-step ECO stage (flow 65d218e), sign-off run (runs/eco-4-signoff.txt) |
-| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 77.9 ps and 296.0 ps at SS, 67.5 and 237.8 at TT, 63.2 and 207.9 at FF; clk_fabric 79.4 and 239.4 at SS, 79.4 and 210.3 at TT, 83.0 (miss) and 198.6 at FF | fourth pass with the two-step ECO stage, `make check-clocks` under `make signoff` (runs/eco-4-checks.txt) |
-| clock slew | sign-off's 60 ps at TT | 52.2 ps, 0 of 11,481 clock pins over | fourth pass with the two-step ECO stage (flow 65d218e), sign-off run (runs/eco-4-signoff.txt) |
-| node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd |
+| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup -149.5 ps at SS (203 of 24,077 endpoints, 8.84 ns in all; the scheduler's tickets and the fabric reset to the east column); hold -5.9 ps at FF on two SRAM write-data pins (estimate) | fifth pass, sign-off run |
+| port skew, clock slew | sign-off's limits | pass; port skew 25.1 ps, clock slew 30.0 ps at TT | fifth pass, sign-off run |
+| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 67.9 ps and 283.4 ps at SS, 51.6 and 219.6 at TT, 48.5 and 190.9 at FF; clk_fabric 39.0 and 250.3 at SS, 39.1 and 215.7 at TT, 41.0 and 201.3 at FF; pass | fifth pass, `make check-clocks` |
+| electrical | Liberty's slew and capacitance limits | 24 pins over the slew limit at SS, 26 at TT, 89 at FF, worst 413 ps at SS against 320 (`clone8211/A`, a cell that the ECO stage's setup repair cloned); none on the pass-through column | fifth pass, sign-off run |
+| node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | fifth pass, sign-off run (bench) |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
-| size | about 48,000 placed cells, ten SRAM macros | 86,993 cells after scan with `LANES` = 8 on the frozen RTL; 95,154 placed in the first pass with taps, tree and repair buffers; ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | second pass, floorplan stage; first pass, `make check-vt` |
-| outline | 1.6:1, long side west to east, 52% | core 236.628 x 147.960 um (1.599:1), die 238.788 x 150.120 um, 52.0% | frozen RTL 4e46df5, second pass, floorplan stage |
-| SLVT share | at most 32% of cells | 9.3% (8,919 cells) | fourth pass with the two-step ECO stage, `make check-vt` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; two scheduler survivors shown unobservable in doc/design_review.rst | `signoff run --only lock,design,bench,coverage,mutants` on b963bfd; bench again on 4e46df5 |
-| scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed | all 16 shift on the final netlist (11,481 flops); the failure test breaks chains 5 and 14 | fourth pass with the two-step ECO stage, `make scan-sim`, `make scan-sim-selftest` under `make signoff` (runs/eco-4-checks.txt) |
-| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist (Icarus); the failure test rejects an egress without its skid reset | fourth pass with the two-step ECO stage, `make four-state-sim`, `make four-state-sim-netlist` under `make signoff` |
-| static IR drop | 3% per rail with the specification's macro powers | VDD 2.01% (14 mV), VSS 2.61% (18.2 mV), with the ECO stage's north VDD strap | fourth pass with the two-step ECO stage (flow 65d218e), sign-off run (runs/eco-4-signoff.txt) |
-| power | reported | 123.6 mW from the `+test=workload` activity | fourth pass with the two-step ECO stage (flow 65d218e), sign-off run (runs/eco-4-signoff.txt) |
-| manufacturability rules | zero violations on the routed database | padding (17,437 cells), reserved tracks (0 of 26,318 wire shapes, 0 of 16,568 grid shapes) and routing pass; 92 clock shapes above the leaf level off M5 to M7 | fourth pass with the two-step ECO stage, `make check-rules` under `make signoff` |
-| DRC, LVS, antennas | as the sign-off command judges | DRC pass (77 of 384 windows, as the command samples), LVS pass (metal traced to pins; the kit has no LVS deck); antennas not applicable, since the kit has no antenna rules | fourth pass with the two-step ECO stage (flow 65d218e), sign-off run (runs/eco-4-signoff.txt) |
-| congestion | no overflow at global routing | 0 tracks after the first route and after repair (runs/route-4.rst); 0 router violations after detailed routing and after the ECO stage routed every wire again (runs/eco-4.rst) | fourth pass and its ECO stage |
+| size | about 48,000 placed cells, ten SRAM macros | 85,987 cells after scan, 94,937 placed with taps, tree and repair buffers, ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | fifth pass |
+| outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, 51.8% | fifth pass, floorplan stage; sign-off's goal on the die area passes |
+| SLVT share | at most 32% of cells | 13.1% | fifth pass, `make check-vt` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass | fifth pass, sign-off run |
+| scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed, no macro access during shift | all 16 shift on the final netlist (11,481 flops), and no macro enable is 1 or unknown during shift; the failure test breaks chains 5 and 14 and ties one macro enable to `scan_en` | fifth pass, `make scan-sim` |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist (Icarus); the failure test rejects an egress without its skid reset | fifth pass, `make four-state-sim`, `make four-state-sim-netlist` |
+| static IR drop | 3% per rail with the specification's macro powers | VDD 1.79% (12.6 mV), VSS 2.63% (18.4 mV) | fifth pass, sign-off run |
+| power | reported | 123.5 mW from the `+test=workload` activity (estimate) | fifth pass, sign-off run |
+| manufacturability rules | zero violations on the routed database | padding (17,745 cells), reserved tracks (0 of 22,765 wire shapes, 0 of 16,612 grid shapes) and routing pass; 124 clock shapes above the leaf level off M5 to M7 (report in runs/route-5-rules.txt) | fifth pass, `make check-rules` |
+| abstract | every reserved M6 and M7 track open | pass; 0 of 468 reserved M6 and 0 of 1,247 reserved M7 tracks covered; the failure test rejects the tool's bloated abstract | fifth pass, `make check-abstract` |
+| DRC, LVS, antennas | as the sign-off command judges | DRC and LVS pass; antennas not applicable, since the kit has no antenna rules | fifth pass, sign-off run |
+| congestion | no overflow at global routing | 0 tracks before and after repair; 0 router violations after detailed routing and after the ECO stage routed every wire again | fifth pass |
+
+## Status
+
+The block is not signed off, and release 1.0 has not been made: the sign-off command's verdict on the fifth pass is `SIGNOFF FAIL` (26 checks passed; slack and record failed; electrical open), and `make signoff` has not yet run uninterrupted from a clean checkout.
+
+Closed in the fifth pass, each shown by its check on the final database:
+
+- The die is the frozen outline at 1.6:1 on the placement grid, within the outline goal; the floorplan check judges the die, its grid, its area against the goal and the utilization of the frozen cells on every database from the stitched one to the final one.
+- The grid stage builds the north VDD strap, and both rails are within 3% (VDD 1.79%, VSS 2.63%).
+- The SRAM enables are held off while `scan_en` is high, and the scan shift simulation fails on any macro access during shift (all ten macros were accessed on the fourth pass's netlist).
+- The fabric reset synchronizer is clocked from a column leaf, and the fabric clock's skew is within 80 ps at every corner.
+- The pass-through clear nets are no longer over the slew limit.
+- The abstract leaves every reserved M6 and M7 track open, and the hand-off views include the shift mode's constraints and each corner's insertion delay. Integration notes are in doc/integration.rst.
+
+Open, each in signoff/pending with its figure:
+
+- Setup: -149.5 ps at SS. The scan-enable gates moved ABC's mapping of the flat netlist, and the scheduler's ticket paths lost about 76 ps at placement (runs/route-5.rst). A restructured ticket logic, applied after this pass, keeps the loop at 7 cycles and passes every bench run, and in a trial run at three threads it reached -2.8 ps after placement and +10.0 ps on global-route parasitics (runs/route-5.rst). The fabric reset to the east column (-149.5 ps) came with the synchronizer's move to the west edge, through a daisy chain of buffers that repair built; the clear tree is now built in placement.
+- Hold: -5.9 ps at FF on two SRAM write-data pins after the ECO stage routed every wire again.
+- Slew: 24 to 89 pins at SS to FF, on cells that the ECO stage's setup repair cloned or buffered in the traversal unit.
+- Clock layers: 124 clock shapes above the leaf level off M5 to M7; padding beside tree cells did not reduce them.
+- `make signoff` has not run uninterrupted from a clean checkout.
 
 ## Documents
 
@@ -54,6 +59,7 @@ Figures come from the run named in each row. The ECO stage and everything after 
 | doc/plan.rst | the specification: octree, arithmetic and margin, units, loop, floorplan and clocking |
 | doc/interface.rst | ports, beat formats, registers, resets, and the outcome where requests meet |
 | doc/design_review.rst | faults found in the plan, their fixes and the runs that cover them |
+| doc/integration.rst | outline, pins, reserved tracks, grid, clocks, port budgets, resets, scan and views, for chip integration |
 | runs/ | the table of flow runs and a record of each run that decided something |
 
 ## Building and testing
@@ -74,8 +80,9 @@ It runs `signoff run signoff/voxelizer.toml --only lock,design,bench,coverage,mu
 | `make place` | the flow through detailed placement, the congestion estimate and its pictures, and the floorplan check |
 | `make scan-sim`, `make scan-sim-selftest` | the scan shift simulation of a netlist (SCAN_NETLIST) and its failure test |
 | `make four-state-sim`, `make four-state-sim-selftest` | the four-state reset simulation of the RTL and its failure test |
-| `make cts`, `make global_route`, `make detail_route`, `make eco_route`, `make eco`, `make finish`, `make views` | the back end, one stage each, and the hand-off views (GDS, LEF, Liberty for SS, TT and FF in one session each, netlist, SPEF, SDC) in build/flow/views |
+| `make cts`, `make global_route`, `make detail_route`, `make eco_route`, `make eco`, `make finish`, `make views` | the back end, one stage each, and the hand-off views in build/flow/views: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF in one session each with each corner's insertion delay, netlist, SPEF, and the constraints of each mode |
+| `make check-abstract`, `make check-abstract-selftest` | the reserved M6 and M7 tracks that an obstruction of the abstract covers, and its failure test on the tool's bloated abstract |
 | `make check-rules`, `make check-clocks`, `make check-vt` and their `-selftest` targets | the project's checks of the routed database: manufacturability rules, clock skew and insertion delay at every corner, Vt mix |
-| `make layout-picture` | the routed layout's picture from the GDS |
+| `make layout-picture`, `make readme-picture` | the routed layout's picture from the GDS, and the small picture by unit from the DEF |
 | `make signoff` | the whole flow to GDS and the views, the sign-off command in both modes and every own check; fails if any of them fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the CI command above |
