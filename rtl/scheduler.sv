@@ -76,19 +76,20 @@ module scheduler (
   endfunction
 
   // leaf parents go by the lowest row of the table, then the lowest octant in it
+  // every row's lowest octant is encoded beside the row pick, which then selects one of them
   function automatic logic [5:0] leaf_pick(logic [63:0] bits);
     logic [7:0] rows;
-    logic [2:0] row;
-    logic [7:0] row_bits;
+    logic [7:0] first_row;
+    logic [2:0] octant;
     for (int y = 0; y < 8; y++)
       rows[y] = bits[8*y +: 8] != 8'd0;
-    row = lowest_index(rows);
-    row_bits = '0;
+    first_row = rows & (~rows + 8'd1);
+    octant = '0;
     for (int y = 0; y < 8; y++) begin
-      if (row == 3'(y))
-        row_bits = bits[8*y +: 8];
+      if (first_row[y])
+        octant = octant | lowest_index(bits[8*y +: 8]);
     end
-    return {row, lowest_index(row_bits)};
+    return {lowest_index(rows), octant};
   endfunction
 
   function automatic ticket_t make_ticket(logic [2:0] phase, logic [3:0] depth, logic [2:0] level,
@@ -144,6 +145,8 @@ module scheduler (
     logic [7:0]  current;
     logic [7:0]  saved [6];
     logic [63:0] leaf_bits;
+    logic [5:0]  leaf_head;
+    logic        leaf_found;
     logic [3:0]  fanout_pending;
     logic [2:0]  in_flight;
     logic [2:0]  records_in_flight;
@@ -167,6 +170,7 @@ module scheduler (
     (* keep *) logic       finish_hit;
     (* keep *) logic [3:0] finish_kinds;
     (* keep *) logic [7:0] finish_row;
+    (* keep *) logic [2:0] finish_octant;
     (* keep *) logic       finish_record;
 
     always_ff @(posedge clk) begin
@@ -179,21 +183,21 @@ module scheduler (
     always_ff @(posedge clk) begin
       finish_kinds <= 4'd1 << finish_next_kind;
       finish_row <= 8'd1 << finish_next_octant;
+      finish_octant <= finish_next_octant;
       finish_record <= finish_next_record;
     end
 
-    // the registered ticket names the child and the leaf parent that an issue takes
+    // the registered ticket names the child that an issue takes, and the table head the leaf parent
     assign current_lowest = 8'd1 << ticket.first;
+    assign leaf_lowest = 64'd1 << leaf_head;
 
-    for (genvar b = 0; b < 64; b++) begin : g_leaf
-      if (b < 8) begin : g_row_zero
-        assign leaf_lowest[b] = (depth == 4'd2) ? ticket.first == 3'(b) : ticket.first == 3'd0 && ticket.second == 3'(b);
-      end else begin : g_row_other
-        assign leaf_lowest[b] = depth != 4'd2 && ticket.first == 3'(b / 8) && ticket.second == 3'(b % 8);
-      end
-    end
+    // leaf bits left after the issue of the registered leaf parent
+    logic [63:0] leaf_rest;
+    logic [5:0]  rest_pick;
 
-    assign leaf_last = (leaf_bits & ~leaf_lowest) == 64'd0;
+    assign leaf_rest = leaf_bits & ~leaf_lowest;
+    assign leaf_last = leaf_rest == 64'd0;
+    assign rest_pick = leaf_pick(leaf_rest);
 
     // deepest frame below the current one that still has children to visit
     always_comb begin
@@ -307,7 +311,7 @@ module scheduler (
             taken_phase = PhaseCollect;
         end
         PhaseLeafParent: begin
-          taken_leaf_bits = leaf_bits & ~leaf_lowest;
+          taken_leaf_bits = leaf_rest;
           if (leaf_last) begin
             if (pop_found) begin
               taken_level = pop_level;
@@ -325,52 +329,138 @@ module scheduler (
     logic [3:0] finish_fanout_pending;
     logic [2:0] finish_in_flight;
     logic [2:0] finish_records_in_flight;
-    logic [5:0] pick;
-    ticket_t    finish_ticket;
-    ticket_t    taken_ticket;
 
     assign finish_fanout_pending = fanout_pending - {3'd0, finish_hit && finish_kinds[KindFanout]};
     assign finish_in_flight = in_flight - {2'd0, finish_hit};
     assign finish_records_in_flight = records_in_flight - {2'd0, finish_hit && finish_record};
 
-    // one leaf pick serves both: a slot picking leaf parents sees no table-changing write-back
-    // a leaf-parent write-back changes no issue field, so the ticket holds
-    // A fan-out write-back replaces one row with the lane results, and a root write-back at depth 2 fills
-    // row 0. The pick over the other rows comes from registers, so the late results only choose between
-    // it and the lowest bit of their own row.
-    logic [63:0] other_rows;
-    logic [5:0]  other_pick;
-    logic [7:0]  rows_below;
-    logic        other_below;
-    logic [5:0]  finish_pick;
+    // leaf table head
+    // The lowest leaf of the table is kept in leaf_head, so that no pick over the table lies between a
+    // write-back and the ticket. A fan-out write-back fills a row that is still empty, so the new head is
+    // the old one or the lowest octant of the new row, whichever row comes first.
+    logic       mask_any;
+    logic [2:0] mask_lowest;
+    logic       fill_first;
+    logic [5:0] finish_head;
+    logic       finish_found;
 
-    for (genvar r = 0; r < 8; r++) begin : g_other_row
-      assign other_rows[8*r +: 8] = finish_row[r] ? 8'd0 : leaf_bits[8*r +: 8];
-      assign rows_below[r] = other_rows[8*r +: 8] != 8'd0 && (finish_row >> (r + 1)) != 8'd0;
-    end
-
-    assign other_pick = leaf_pick(other_rows);
-    assign other_below = rows_below != 8'd0;
+    assign mask_any = finish_mask != 8'd0;
+    assign mask_lowest = lowest_index(finish_mask);
+    assign fill_first = !leaf_found || finish_octant < leaf_head[5:3];
 
     always_comb begin
-      finish_pick = leaf_pick(leaf_bits);
-      if (finish_hit && finish_kinds[KindRoot] && depth == 4'd2 && finish_mask != 8'd0)
-        finish_pick = {3'd0, lowest_index(finish_mask)};
-      if (finish_hit && finish_kinds[KindFanout]) begin
-        finish_pick = other_pick;
-        if (!other_below && finish_mask != 8'd0) begin
-          for (int o = 0; o < 8; o++) begin
-            if (finish_row[o])
-              finish_pick = {3'(o), lowest_index(finish_mask)};
-          end
-        end
+      finish_head = leaf_head;
+      finish_found = leaf_found;
+      if (finish_hit && finish_kinds[KindRoot] && depth == 4'd2 && mask_any) begin
+        finish_head = {3'd0, mask_lowest};
+        finish_found = 1'b1;
+      end
+      if (finish_hit && finish_kinds[KindFanout] && mask_any) begin
+        if (fill_first)
+          finish_head = {finish_octant, mask_lowest};
+        finish_found = 1'b1;
       end
     end
 
-    assign pick = phase == PhaseLeafParent ? leaf_pick(taken_leaf_bits) : finish_pick;
-    assign finish_ticket = (finish_hit && !finish_kinds[KindLeafParent])
-                         ? make_ticket(finish_phase, depth, finish_level, finish_current, pick) : ticket;
-    assign taken_ticket = make_ticket(taken_phase, depth, taken_level, taken_current, pick);
+    // tickets after a write-back
+    // Both are formed from registers, one for an empty mask and one for a non-empty mask whose lowest
+    // octant is spliced in last, so that the lane results pass only a priority encoder and a few muxes.
+    // a leaf-parent write-back changes no issue field, so the ticket holds
+    logic    collect_last;
+    ticket_t end_ticket;
+    ticket_t pop_ticket;
+    ticket_t stay_ticket;
+    ticket_t empty_ticket;
+    ticket_t filled_ticket;
+    logic    filled_first;
+    logic    filled_second;
+    ticket_t mask_ticket;
+    ticket_t finish_ticket;
+    ticket_t taken_ticket;
+
+    assign collect_last = phase == PhaseCollect && fanout_pending == 4'd1;
+    assign end_ticket = make_ticket(PhaseEnd, depth, level, current, 6'd0);
+    assign pop_ticket = make_ticket(PhaseDescend, depth, pop_level, pop_mask, 6'd0);
+    assign stay_ticket = make_ticket(phase, depth, level, current, leaf_head);
+
+    always_comb begin
+      empty_ticket = ticket;
+      if (finish_hit) begin
+        case (1'b1)
+          finish_kinds[KindRoot]: begin
+            empty_ticket = end_ticket;
+          end
+          finish_kinds[KindFrame]: begin
+            if (current != 8'd0)
+              empty_ticket = make_ticket(PhaseDescend, depth, level, current, 6'd0);
+            else if (pop_found)
+              empty_ticket = pop_ticket;
+            else
+              empty_ticket = end_ticket;
+          end
+          finish_kinds[KindFanout]: begin
+            if (!collect_last)
+              empty_ticket = stay_ticket;
+            else if (leaf_found)
+              empty_ticket = make_ticket(PhaseLeafParent, depth, level, current, leaf_head);
+            else if (pop_found)
+              empty_ticket = pop_ticket;
+            else
+              empty_ticket = end_ticket;
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    always_comb begin
+      filled_ticket = ticket;
+      filled_first = 1'b0;
+      filled_second = 1'b0;
+      if (finish_hit) begin
+        case (1'b1)
+          finish_kinds[KindRoot]: begin
+            if (depth == 4'd1) begin
+              filled_ticket = end_ticket;
+            end else if (depth == 4'd2) begin
+              filled_ticket = make_ticket(PhaseLeafParent, depth, level, current, 6'd0);
+              filled_first = 1'b1;
+            end else begin
+              filled_ticket = make_ticket((depth == 4'd3) ? PhaseFanout : PhaseDescend, depth, 3'd0, 8'd0, 6'd0);
+              filled_first = 1'b1;
+            end
+          end
+          finish_kinds[KindFrame]: begin
+            filled_ticket = make_ticket(({1'b0, level} + 4'd4 == depth) ? PhaseFanout : PhaseDescend, depth,
+                                        level + 3'd1, 8'd0, 6'd0);
+            filled_first = 1'b1;
+          end
+          finish_kinds[KindFanout]: begin
+            if (!collect_last) begin
+              filled_ticket = stay_ticket;
+            end else if (fill_first) begin
+              filled_ticket = make_ticket(PhaseLeafParent, depth, level, current, {finish_octant, 3'd0});
+              filled_first = depth == 4'd2;
+              filled_second = depth != 4'd2;
+            end else begin
+              filled_ticket = make_ticket(PhaseLeafParent, depth, level, current, leaf_head);
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    always_comb begin
+      mask_ticket = filled_ticket;
+      if (filled_first)
+        mask_ticket.first = mask_lowest;
+      if (filled_second)
+        mask_ticket.second = mask_lowest;
+    end
+
+    assign finish_ticket = mask_any ? mask_ticket : empty_ticket;
+    assign taken_ticket = make_ticket(taken_phase, depth, taken_level, taken_current, rest_pick);
 
     // the walk ends at the write-back of its last expansion
     assign done_hit[s] = finish_hit && finish_phase == PhaseEnd && finish_in_flight == 3'd0;
@@ -446,16 +536,22 @@ module scheduler (
         level <= '0;
         current <= '0;
         leaf_bits <= '0;
+        leaf_head <= '0;
+        leaf_found <= 1'b0;
         ticket <= make_ticket(PhaseRoot, start_depth, 3'd0, 8'd0, 6'd0);
       end else if (grant_hit) begin
         level <= taken_level;
         current <= taken_current;
         leaf_bits <= taken_leaf_bits;
+        leaf_head <= (phase == PhaseLeafParent) ? rest_pick : finish_head;
+        leaf_found <= (phase == PhaseLeafParent) ? !leaf_last : finish_found;
         ticket <= taken_ticket;
       end else begin
         level <= finish_level;
         current <= finish_current;
         leaf_bits <= finish_leaf_bits;
+        leaf_head <= finish_head;
+        leaf_found <= finish_found;
         ticket <= finish_ticket;
       end
       if (save_enable)
@@ -465,6 +561,12 @@ module scheduler (
     // a finishing walk has nothing left to issue
     always_ff @(posedge clk) begin
       assert ((done_hit[s] && grant_hit) !== 1'b1);
+    end
+
+    // the head registers follow the table
+    always_ff @(posedge clk) begin
+      if (!reset && phase != PhaseIdle)
+        assert ({leaf_found, leaf_head} === {leaf_bits != 64'd0, leaf_pick(leaf_bits)});
     end
   end
 
