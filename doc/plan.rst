@@ -199,7 +199,7 @@ The floorplan stage builds this outline and stops if the netlist fills the core 
 
 Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 19.5 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 209.1 um wide with its channels. It starts 9 um from the core's west edge, which leaves room for the west pass-through column, and ends 18.5 um from the east edge. The ingress channel was 10 um wide, with the row centred, until the third routing pass, in which the registered write port's flops filled it and global routing overflowed 484 tracks there (runs/route-3.rst). The macros east of the channel kept their places when it was widened. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Beside the halo at the pin edge of each 64x256 RAM, a soft placement blockage 2.16 um wide keeps global placement out and leaves room for the hold buffers at those pins, which the legalizer may use. Tap cells stand every 25 um.
 
-The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is placed near its far loads before repair. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands at the west pass-through column beside ``rst_fabric_n``, so that the fabric tree clocks it from a column leaf. Midway between the columns, as it stood until the fourth pass, it was 103 um from any leaf, and the leaf buffer of its own that the ECO stage then gave it set the fabric clock's skew (83.0 ps at FF). Its clear reaches the east column over a buffered wire, which the 1 ns fabric period allows.
+The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is placed near its far loads before repair. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands at the west pass-through column beside ``rst_fabric_n``, so that the fabric tree clocks it from a column leaf. Midway between the columns, as it stood until the fourth pass, it was 103 um from any leaf, and the leaf buffer of its own that the ECO stage then gave it set the fabric clock's skew (83.0 ps at FF). Detailed placement builds the pass-through clear tree before repair: a buffer for each group of at most 24 column gates and a driver for the group buffers. Left to repair, the clear reached the columns through a chain of buffers each driving about 100 gates, 566 ps of slew with the synchronizer midway (fourth pass) and 0.9 ns of the 1 ns fabric period with it at the west edge (fifth pass).
 
 The lanes are placed by timing-driven global placement, not in fenced stripes, because flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to fence a lane's logic.
 
@@ -210,7 +210,7 @@ Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fif
 
 Sign-off's IR analysis takes each macro's power from Liberty and the workload's activity and adds the power given for it in the sign-off configuration (3 mW for each 128x64 register file and 256x32 RAM, 6 mW for each 64x256 RAM). A register file is thus analysed at 9.05 mW, a 256x32 RAM at 6.09 and a 64x256 RAM at 9.1, more than the requirement's figures for analysis alone. The grid is designed against the larger figures, so meeting 3% there meets it for the requirement's figures too.
 
-Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. In the fourth pass 92 shapes fell beyond it, jogs on M2 to M4 that took the net to a free M5 track. Tree cells therefore get three sites of placement padding on each side.
+Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. In the fourth pass 92 shapes fell beyond it, and 124 in the fifth, in which the tree cells had three sites of placement padding on each side to give the router room at their pins. Some are not pin access at all: the router left M5 for runs of up to 4 um on M4 where the global route had M6. The padding was taken out again, and the rule stays open.
 
 Wire parasitics are estimated in placement, the clock-tree stage and global routing from values measured on the extraction of a routed pass (runs/rc-measure.txt). Fitted per layer over 96,940 routed nets, the extraction's resistance and capacitance per micron came close to the platform's values. The estimate was optimistic because of detours and vias: extraction gave 1.079 times the placement estimate's wire capacitance on nets above 5 fF, and 0.0338 kohm per micron of half perimeter, vias included, on nets above 50 um, against 0.0323 in the platform's estimate. The signal estimate uses those two figures, and each layer takes its measured values for global-route parasitics.
 
@@ -220,6 +220,8 @@ Clock trees
 ``clk_core`` enters at the north edge above the spine channel and is built as one tree whose nets above the leaves route on M5 to M7. The SRAM clock pins join the register tree rather than a tree of their own, so that the macros are clocked with their registers. ``clk_fabric`` enters at the west edge and serves the two pass-through columns. Skew must stay within 80 ps and insertion delay at most 350 ps at every corner.
 
 The trees are built by the clock-tree stage (flow/cts.tcl). The builder runs with the SRAM clock pins disconnected, since it would otherwise give the macros a tree of their own, clocked well before the registers; each SRAM clock pin then gets a buffer of its own, fed two levels above its nearest leaf buffer and placed at the pin, so that the long wire is the feed's, on M5 to M7. Placed beside the feed's driver, the buffers drove up to 43 um of leaf wire, and six SRAM clock pins had 60 to 78 ps of slew at TT in the first routing pass. Hung directly on the net above the nearest leaf buffer, the stack banks were clocked 30 to 50 ps after the latest register, because their pins stand 40 to 75 um from any leaf buffer (runs/cts-3.rst). On trial 2's placement the stage reads a ``clk_core`` arrival spread of 60.6 ps at SS, 56.4 at TT and 54.2 at FF, with insertion at most 270.0 ps, and a ``clk_fabric`` spread of about 20 ps (stage report, placement parasitics).
+
+After the tree is built, every ungated register whose clock net is not a leaf net moves to the leaf net whose driver stands nearest. In a trial the builder had hung one east-column flop on a west-edge leaf 236 um away, which clock-net repair then buffered, so that it was clocked 100 ps late.
 
 The scan chains are stitched by location after global placement and reordered once the tree is built, a leaf net at a time, keeping each chain's flops and its first and last. A scan path between flops of different leaf nets sees their arrival difference as hold, and in the third routing pass every one of the 1,586 scan paths that took hold buffers crossed leaf nets (runs/route-3.rst).
 

@@ -68,29 +68,9 @@ proc padded_masters {} {
   return $masters
 }
 
-# clock tree cells get three sites a side: in the fourth pass, 92 shapes of tree nets left the M5 to M7
-# rule where the router jogged on M2 to M4 around crowded neighbours to reach a free M5 track
-proc tree_cells {} {
-  set cells {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend cells [$iterm getInst] }
-    }
-  }
-  return $cells
-}
-
 proc apply_padding {} {
   set masters [padded_masters]
   set_placement_padding -masters $masters -left 1 -right 1
-  set tree {}
-  foreach inst [tree_cells] {
-    set found [sta::find_instance [$inst getName]]
-    if {$found eq "NULL" || $found eq ""} { error "tree cell [$inst getName] not in the timing netlist" }
-    lappend tree $found
-  }
-  if {[llength $tree]} { set_placement_padding -instances $tree -left 3 -right 3 }
   return [llength $masters]
 }
 

@@ -171,6 +171,62 @@ proc nearest_first {start items} {
   return $ordered
 }
 
+# registers off the leaf level. In a trial at three threads the builder clustered one east-column flop
+# (map_out[0]) onto a west-edge leaf 236 um away, and clock-net repair buffered that wire, so that the flop
+# was clocked 100 ps after the rest of the fabric tree. An ungated register whose clock net is not a leaf
+# net moves to the leaf net whose driver stands nearest, and the buffers left without loads go.
+proc gated {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set stray_lines {}
+foreach clock {clk_core clk_fabric} {
+  set leaves [leaf_nets [[$block findBTerm $clock] getNet]]
+  set leaf_names {}
+  set drivers {}
+  foreach leaf $leaves {
+    dict set leaf_names [$leaf getName] 1
+    lappend drivers [list {*}[[[driver_of $leaf] getInst] getLocation] $leaf]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {[dict exists $leaf_names [$net getName]] || [gated $net]} continue
+    set root $net
+    while {1} {
+      set driver ""
+      foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set root [[$driver findITerm A] getNet]
+    }
+    if {[llength [$root getBTerms]] == 0 || [[lindex [$root getBTerms] 0] getName] ne $clock} continue
+    lassign [$inst getLocation] x y
+    set nearest [lindex [lsort -real -index 0 [lmap entry $drivers {
+      list [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}] [lindex $entry 2]
+    }]] 0 1]
+    set old_name [$net getName]
+    $pin disconnect
+    $pin connect $nearest
+    unloaded_buffers $net
+    lappend stray_lines "[$inst getName] from $old_name to [$nearest getName]"
+  }
+}
+foreach line $stray_lines { puts "register moved to a leaf: $line" }
+
 set reordered 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set flops {}
@@ -251,6 +307,7 @@ write_stage_report cts [list \
   "timing after repair and legalization" $legal_timing \
   "timing after a second setup repair and legalization" [timing_lines] \
   "clock arrival after repair (ps)" [clock_lines] \
-  "tree" [list "SRAM clock pins hung on the register tree: $macro_buffers, each by a buffer of its own" [slvt_line $block]]]
+  "tree" [concat [list "SRAM clock pins hung on the register tree: $macro_buffers, each by a buffer of its own" \
+    "registers moved from off the leaf level to a leaf net: [llength $stray_lines]"] $stray_lines [list [slvt_line $block]]]]
 
 stage_done cts

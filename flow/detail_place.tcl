@@ -80,6 +80,77 @@ puts "west pass-through column: $column flops and the gates ahead of them moved 
 # a buffer at every data port, so that the ports see one known cell
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# pass-through clear tree. Left to repair, the fabric reset reached the columns through a daisy chain of
+# buffers, each driving about 100 column gates: 566 ps of slew with the synchronizer midway (fourth pass),
+# and -149.5 ps of setup to the east column with it at the west edge (fifth pass). The tree is built here
+# instead: a buffer for each group of at most 24 gates along a column, and a driver for each column's group
+# buffers; repair then buffers the long wire from the synchronizer to the column drivers.
+set clear_net ""
+set most 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driven 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match u_sync_fabric.* [[$iterm getInst] getName]]} { set driven 1 }
+    if {[$iterm isInputSignal] && [string match u_map.* [[$iterm getInst] getName]]} { incr count }
+  }
+  if {$driven && $count > $most} {
+    set most $count
+    set clear_net $net
+  }
+}
+if {$most < 2 * [llength [ports map_in*]]} { error "pass-through clear net: $most column gates on the busiest net" }
+set dbu [$block getDbUnitsPerMicron]
+set middle [[$block getCoreArea] xCenter]
+set group_limit 24
+set sides {}
+foreach iterm [$clear_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend sides [expr {$x < $middle ? "west" : "east"}] [list $y $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+}
+set clear_buffers 0
+dict for {side loads} $sides {
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($group_limit)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set group_pins {}
+  set side_x 0.0
+  set side_y 0.0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry y x name
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} { error "no timing pin $name" }
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group] / $dbu}]
+    set y [expr {$sum_y / [llength $group] / $dbu}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$clear_net getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name clear_${side}_$clear_buffers -net_name clear_${side}_net_$clear_buffers
+    # the tool appends a number to the buffer's name, so the buffer is found from one of its loads
+    set buffer ""
+    foreach iterm [[[lindex $group 0 3] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    lappend group_pins [sta::find_pin [$buffer getName]/A]
+    set side_x [expr {$side_x + $x}]
+    set side_y [expr {$side_y + $y}]
+    incr clear_buffers
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$clear_net getName] -load_pins $group_pins \
+    -location [list [expr {$side_x / $groups}] [expr {$side_y / $groups}]] \
+    -buffer_name clear_${side}_driver -net_name clear_${side}_trunk
+  puts [format "pass-through clear tree, %s column: %d gates in %d groups of at most %d" $side [llength $loads] $groups $group_limit]
+}
+
 # electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names.
 # The functional constraints hold scan_en at 0, and repair skips a constant net, so its 11,500 loads saw 400 ps
 # of slew in the first pass; the net is buffered with the enable free, and timing repair goes on with it held,
@@ -89,56 +160,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# pass-through clear nets. Repair left them with about 100 column gates a buffer over 41 um, which the
-# estimate passed and extraction read at 566 ps of slew against 320 in the fourth pass. A fanout bound for
-# the whole design instead strung chains of fanout buffers on the loop's select nets (-304 ps at SS), so
-# only these nets are split, into groups of at most 24 gates along the column, a buffer beside each group.
-set clear_load_limit 24
-set clear_buffers 0
-set clear_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] <= $clear_load_limit} continue
-  set outside 0
-  foreach iterm $loads {
-    if {![string match u_map.* [[$iterm getInst] getName]]} { incr outside }
-  }
-  if {$outside} continue
-  lappend clear_nets $net
-}
-foreach net $clear_nets {
-  set placed {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend placed [list $y $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  set placed [lsort -integer -index 0 $placed]
-  set groups [expr {int(ceil([llength $placed] / double($clear_load_limit)))}]
-  set size [expr {int(ceil([llength $placed] / double($groups)))}]
-  for {set first 0} {$first < [llength $placed]} {incr first $size} {
-    set group [lrange $placed $first [expr {$first + $size - 1}]]
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $group {
-      lassign $entry y x name
-      lappend pins [sta::find_pin $name]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
-      -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
-      -buffer_name clear_buffer_$clear_buffers -net_name clear_net_$clear_buffers
-    incr clear_buffers
-  }
-}
-puts "pass-through clear nets: [llength $clear_nets] nets over $clear_load_limit loads split by $clear_buffers buffers"
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
