@@ -122,7 +122,9 @@ The plan was reviewed before design work against the statement of work, by worki
 Surviving mutants
 =================
 
-Sign-off's mutant check leaves two scheduler mutants alive. Neither can be seen at the ports for any legal input, for the reasons below, so no test can kill them. A third survivor of an earlier draw (a frame's pop mask with one bit inverted after a dead end) is killed by the ``backtrack`` case of bench run ``directed``, which sends seven mirror images of a box whose walks back up from a dead end through every slot.
+Sign-off's mutant check on the RTL since commit f1cc2ef leaves one more mutant alive: the scan-enable gate of the descriptor RAM's write enable held true, so that the RAM is written during scan shift. No bench run raises ``scan_en``, so none can see it. The scan shift simulation of the netlist fails on exactly this fault (its failure test ties a macro enable to ``scan_en``), but the mutant check runs the bench alone, so the mutant stands until a bench run exercises ``scan_en`` against the interface's rule for it.
+
+Before the scheduler's ticket logic was restructured (commit d8ad18a), the check also left two scheduler mutants alive; the code they lived in is gone. Neither can be seen at the ports for any legal input, for the reasons below, so no test can kill them. A third survivor of an earlier draw (a frame's pop mask with one bit inverted after a dead end) is killed by the ``backtrack`` case of bench run ``directed``, which sends seven mirror images of a box whose walks back up from a dead end through every slot.
 
 .. list-table::
    :header-rows: 1
