@@ -21,7 +21,7 @@ Figures are from the fifth pass (runs/route-5.rst): commit 1413a28 (RTL f1cc2ef)
 | size | about 48,000 placed cells, ten SRAM macros | 85,987 cells after scan, 94,937 placed with taps, tree and repair buffers, ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | fifth pass |
 | outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, 51.8% | fifth pass, floorplan stage; sign-off's goal on the die area passes |
 | SLVT share | at most 32% of cells | 13.1% | fifth pass, `make check-vt` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; one mutant survives on the present RTL, the scan-enable gate of the descriptor RAM's write enable, which no bench run can see (doc/design_review.rst, Surviving mutants) | fifth pass, sign-off run, and the function checks on d8ad18a |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; one mutant survives, the scan-enable gate of the descriptor RAM's write enable, which only scan shift can see, and which the scan shift simulation's failure test applies (doc/design_review.rst, Surviving mutants) | fifth pass, sign-off run, and the function checks on d8ad18a |
 | scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed, no macro access during shift | all 16 shift on the final netlist (11,481 flops), and no macro enable is 1 or unknown during shift; the failure test breaks chains 5 and 14 and ties one macro enable to `scan_en` | fifth pass, `make scan-sim` |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist (Icarus); the failure test rejects an egress without its skid reset | fifth pass, `make four-state-sim`, `make four-state-sim-netlist` |
 | static IR drop | 3% per rail with the specification's macro powers | VDD 1.79% (12.6 mV), VSS 2.63% (18.4 mV) | fifth pass, sign-off run |
