@@ -122,7 +122,7 @@ The plan was reviewed before design work against the statement of work, by worki
 Surviving mutants
 =================
 
-Sign-off's mutant check on the RTL since commit f1cc2ef leaves one more mutant alive: the scan-enable gate of the descriptor RAM's write enable held true, so that the RAM is written during scan shift. In the RTL ``scan_en`` selects nothing but this gate and the clock gates' test enable, since the scan flops are inserted by the flow, so a bench run on the RTL with ``scan_en`` high would drive a mode that the RTL does not have. The gate matters only in scan shift, and there the scan shift simulation of the netlist sees it: it fails on any macro enable that is 1 or unknown during shift, and its failure test applies exactly this fault (one macro enable tied to ``scan_en``). The mutant check runs the bench alone, so the mutant stands in its report.
+Sign-off's mutant check on the RTL since commit f1cc2ef leaves one more mutant alive: the scan-enable gate of the descriptor RAM's write enable held true, so that the RAM is written during scan shift. In the RTL ``scan_en`` drives nothing but the SRAM wrappers' gates and the clock gates' test enable, since the scan flops are inserted by the flow, so a bench run on the RTL with ``scan_en`` high would drive a mode that the RTL does not have. The gate matters only in scan shift, and there the scan shift simulation of the netlist sees it: it fails on any macro enable that is 1 or unknown during shift, and its failure test applies exactly this fault (one macro enable tied to ``scan_en``). The mutant check runs the bench alone, so the mutant stands in its report.
 
 Before the scheduler's ticket logic was restructured (commit d8ad18a), the check also left two scheduler mutants alive; the code they lived in is gone. Neither can be seen at the ports for any legal input, for the reasons below, so no test can kill them. A third survivor of an earlier draw (a frame's pop mask with one bit inverted after a dead end) is killed by the ``backtrack`` case of bench run ``directed``, which sends seven mirror images of a box whose walks back up from a dead end through every slot.
 
