@@ -188,3 +188,8 @@ The following changes come after this pass and have not been through a routed pa
 - The same trial showed the tree builder hanging one east-column flop on a west-edge leaf 236 um away, 100 ps late after clock-net repair buffered the wire. The clock-tree stage now moves every ungated register whose clock net is not a leaf net to the nearest leaf net; on the trial's database it moved exactly that flop, and on this pass's it moved none.
 - Detailed placement builds the pass-through clear tree before repair, with a buffer for each group of at most 24 gates and a driver for each group of buffers, in place of splitting the nets that repair left.
 - The three sites of padding beside clock tree cells are taken out again, since they did not reduce the clock shapes off M5 to M7.
+
+Hold at FF
+==========
+
+Both hold misses end on write-data pins of stack banks (``g_bank[2]`` ``wdata_in[2]``, -6.0 ps, and ``g_bank[1]`` ``wdata_in[53]``, -5.5 ps on the first ECO step's database). The launching flop is clocked at 140.1 ps and the bank's write clock at 179.4 ps, and the macro asks 50 ps of hold, against two cells of logic (a NOR2 and an AO21, 35 ps). A trial of a hold step for the ECO stage's second step, which gives the cells of each failing path a slower flavour where setup allows, swapped nothing on this database, because both paths are already in the slowest flavour that the flow loads. It was dropped; the fix needs a delay cell at the pin, which the first step's hold repair can insert with more margin, or a bank clock nearer the registers' mean.
