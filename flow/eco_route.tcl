@@ -126,7 +126,9 @@ set slew_margin 15
 set cap_margin 10
 set setup_margin_ps 15
 set setup_iterations 400
-set hold_margin 10
+# the full reroute took 16 ps of hold from the stack banks' write data at FF in the fifth pass, which this
+# step had left with 10 ps, so the hold margin covers that loss
+set hold_margin 20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations -verbose
 repair_hold $hold_margin
