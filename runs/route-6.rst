@@ -47,3 +47,27 @@ Global routing
 ==============
 
 No overflow. On global-route parasitics setup read -38.9 ps at SS before repair and -6.8 ps after it (10 ps margin); hold at FF read -2.0 ps before repair and -16.0 ps (44.5 ps in all) after it, so the setup repair took hold from paths that hold repair then did not restore (reports/global_route.txt).
+
+Detailed routing
+================
+
+The router ended with no violation after 2,270 s. Extraction then read -114.7 ps at SS (TNS -8.02 ns) and -8.7 ps of hold at FF, 108 ps of setup lost against the global routes (reports/detail_route.txt):
+
+::
+
+    timing with extracted parasitics
+      corner   setup_wns_ps setup_tns_ns   hold_wns_ps hold_tns_ps
+      SS             -114.7       -8.02          14.9         0.0
+      TT               65.2         0.00           8.6         0.0
+      FF              144.1         0.00          -8.7       -19.9
+
+The failing endpoints are in the loop datapath (169 of the worst 338 endpoints' count by unit) and in three of the scheduler's slots, no longer on the ticket paths alone. The worst path shows the cause, in the same class as the pass-through clear nets of the fourth pass: repair had buffered a select net of the loop as a chain of BUFx24, each driving about 100 loads over a long wire, and extraction put 188 ps on the second buffer and 170 ps on the NAND2 after it, which the estimates had passed:
+
+::
+
+    60   62.9   19.7  526.7 v u_traversal._82312_/Y (INVx13_ASAP7_75t_SL)
+    97  100.8   55.6  582.3 v wire1410/Y (BUFx24_ASAP7_75t_SL)
+    81   77.3  187.9  770.1 v wire1408/Y (BUFx24_ASAP7_75t_SL)
+     2    2.4  169.9  940.0 ^ u_traversal._111681_/Y (NAND2x1_ASAP7_75t_L)
+
+The launching flop was also clocked 43 ps after the capturing one (265.0 against 221.6 ps), and the ``clk_core`` spread at SS rose to 75.2 ps on the extracted wires. The next fix belongs in electrical repair: high-fanout nets must leave placement as buffer trees with a bounded load per buffer, as the clear tree now is, rather than as chains of large buffers with a hundred loads each; a fanout bound for the whole design produced chains too (fifth pass's record), so the repair's buffering mode, not only its bound, has to change.

@@ -32,4 +32,4 @@ trial-5-oldflow,2026-12-25,f1cc2ef RTL; global placement of 1413a28; detailed pl
 trial-5-oldgp,2026-12-25,f1cc2ef RTL; global and detailed placement of 5d51c35 (3 threads),8,detailed placement,85987,-104.3 at SS (platform estimate),-9.22,not measured,not run,not run,not measured,runs/route-5.rst
 route-5,2026-12-25,1413a28 (RTL f1cc2ef),8,make signoff: GDS and views; sign-off FAIL (slack and record) with electrical open; own checks pass but rules,85987,-149.5 at SS (sign-off),-8.84,-5.9 FF,0,0 router violations; DRC pass,12789,runs/route-5.rst
 trial-5-ticket,2026-12-25,1413a28 with the restructured ticket logic (3 threads),8,global routing (detailed routing stopped),84980,+10.0 at SS after global-route repair (-2.8 after detailed placement),0.00,+3.8 FF,0,not run,not measured,runs/route-5.rst
-route-6,2026-12-25,8c7083e,8,global routing (detailed routing running; no ECO stage or sign-off),84993,-6.8 at SS after global-route repair (-2.8 after detailed placement; +0.2 after the tree),-0.01,-16.0 FF after global-route repair,0,not run,not measured,runs/route-6.rst
+route-6,2026-12-25,8c7083e,8,detailed routing (no ECO stage or sign-off),84993,-114.7 at SS extracted (-6.8 after global-route repair; -2.8 after detailed placement),-8.02,-8.7 FF extracted,0,0 router violations,not measured,runs/route-6.rst

@@ -48,7 +48,7 @@ Open, each in signoff/pending with its figure:
 
 - Setup: -149.5 ps at SS. With the new netlist (the scan-enable gates moved ABC's mapping of the whole flat netlist) and the new outline, detailed placement ended about 76 ps worse than the fourth pass's on the same estimates, most of it on the scheduler's ticket paths (runs/route-5.rst). A restructured ticket logic, applied after this pass, keeps the loop at 7 cycles and passes every bench run, and in a trial run at three threads it reached -2.8 ps after placement and +10.0 ps on global-route parasitics (runs/route-5.rst). The fabric reset to the east column (-149.5 ps) came with the synchronizer's move to the west edge, through a daisy chain of buffers that repair built; the clear tree is now built in placement.
 - Hold: -5.9 ps at FF on two SRAM write-data pins after the ECO stage routed every wire again.
-- The sixth pass (runs/route-6.rst), with the restructured ticket logic and the changes after the fifth pass, reached -2.8 ps at SS after placement, +0.2 ps after the tree and -6.8 ps after global-route repair, with hold at FF -16.0 ps there. It has not been through the ECO stage or sign-off.
+- The sixth pass (runs/route-6.rst), with the restructured ticket logic and the changes after the fifth pass, reached -2.8 ps at SS after placement, +0.2 ps after the tree and -6.8 ps after global-route repair, and -114.7 ps at SS (hold -8.7 ps at FF) on the extracted wires after detailed routing, with no router violation. The loss lies on high-fanout nets that repair buffers as chains of BUFx24 with about 100 loads each, which the estimates pass. It has not been through the ECO stage or sign-off.
 - Slew: 24 to 89 pins at SS to FF, on cells that the ECO stage's setup repair cloned or buffered in the traversal unit.
 - Clock layers: 124 clock shapes above the leaf level off M5 to M7; padding beside tree cells did not reduce them.
 - `make signoff` has not run uninterrupted from a clean checkout.
