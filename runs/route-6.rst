@@ -61,7 +61,7 @@ The router ended with no violation after 2,270 s. Extraction then read -114.7 ps
       TT               65.2         0.00           8.6         0.0
       FF              144.1         0.00          -8.7       -19.9
 
-The failing endpoints are in the loop datapath (169 of the worst 338 endpoints' count by unit) and in three of the scheduler's slots, no longer on the ticket paths alone. The worst path shows the cause, in the same class as the pass-through clear nets of the fourth pass: repair had buffered a select net of the loop as a chain of BUFx24, each driving about 100 loads over a long wire, and extraction put 188 ps on the second buffer and 170 ps on the NAND2 after it, which the estimates had passed:
+Of the 338 failing endpoints at SS, 169 are in the loop datapath and most of the rest in three of the scheduler's slots, no longer on the ticket paths alone. The worst path shows the cause, in the same class as the pass-through clear nets of the fourth pass: repair had buffered a select net of the loop as a chain of BUFx24, each driving about 100 loads over a long wire, and extraction put 188 ps on the second buffer and 170 ps on the NAND2 after it, which the estimates had passed:
 
 ::
 
