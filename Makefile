@@ -42,7 +42,7 @@ stitch: global_place
 	  $(OPENROAD) flow/stitch.tcl
 
 detail_place: stitch
-	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl flow/backend.tcl $(COMMON)" \
+	@$(STAGE) detail_place $(FLOW_BUILD)/detail_place.odb "$(FLOW_BUILD)/stitch.stamp flow/detail_place.tcl flow/fanout_tree.tcl flow/backend.tcl $(COMMON)" \
 	  $(OPENROAD) flow/detail_place.tcl
 
 congestion: detail_place

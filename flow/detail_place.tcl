@@ -151,6 +151,18 @@ dict for {side loads} $sides {
   puts [format "pass-through clear tree, %s column: %d gates in %d groups of at most %d" $side [llength $loads] $groups $group_limit]
 }
 
+# buffer trees for the other high-fanout data nets (flow/fanout_tree.tcl); the scan enable's distribution
+# is left to repair, below
+source $flow_dir/fanout_tree.tcl
+set scan_enable_nets [list [[[$block findBTerm scan_en] getNet] getName]]
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend scan_enable_nets [[$output getNet] getName] }
+  }
+}
+build_fanout_trees $block $scan_enable_nets $reports/fanout_trees.txt
+
 # electrical and timing repair, then legal placement; padding is set after repair, which may delete cells that it names.
 # The functional constraints hold scan_en at 0, and repair skips a constant net, so its 11,500 loads saw 400 ps
 # of slew in the first pass; the net is buffered with the enable free, and timing repair goes on with it held,
