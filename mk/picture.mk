@@ -11,3 +11,10 @@ readme-picture: $(FLOW_BUILD)/reports/voxelizer.png
 $(FLOW_BUILD)/reports/voxelizer.png: $(FLOW_BUILD)/final.def flow/readme_picture.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/readme_picture.py $< $@ --lef $(PICTURE_LEF)
+
+# the pin table of the integration notes (doc/pins.inc), renewed by hand from a release run:
+#   make pin-table PIN_SOURCE="<run>, commit <hash>"
+.PHONY: pin-table
+PIN_SOURCE ?= $(FLOW_BUILD)/final.odb
+pin-table: $(FLOW_BUILD)/final.odb flow/pin_table.tcl
+	PIN_DB=$< PIN_OUT=doc/pins.inc PIN_SOURCE="$(PIN_SOURCE)" openroad -no_splash -exit flow/pin_table.tcl

@@ -33,3 +33,6 @@ trial-5-oldgp,2026-12-25,f1cc2ef RTL; global and detailed placement of 5d51c35 (
 route-5,2026-12-25,1413a28 (RTL f1cc2ef),8,make signoff: GDS and views; sign-off FAIL (slack and record) with electrical open; own checks pass but rules,85987,-149.5 at SS (sign-off),-8.84,-5.9 FF,0,0 router violations; DRC pass,12789,runs/route-5.rst
 trial-5-ticket,2026-12-25,1413a28 with the restructured ticket logic (3 threads),8,global routing (detailed routing stopped),84980,+10.0 at SS after global-route repair (-2.8 after detailed placement),0.00,+3.8 FF,0,not run,not measured,runs/route-5.rst
 route-6,2026-12-25,8c7083e,8,detailed routing (no ECO stage or sign-off),84993,-114.7 at SS extracted (-6.8 after global-route repair; -2.8 after detailed placement),-8.02,-8.7 FF extracted,0,0 router violations,not measured,runs/route-6.rst
+clock-layers-2,2026-12-25,sixth pass's global_route.odb (8c7083e); runs/clock-layers-2.tcl (3 threads),8,clock nets routed alone,84993,not timed,not timed,not timed,0,0 router violations; 138 trunk shapes below M5 beyond reach,not measured,runs/clock-layers.rst
+clock-layers-3,2026-12-25,sixth pass's global_route.odb (8c7083e); runs/clock-layers-3.tcl (3 threads),8,trunk routed alone with M2 to M4 obstructed except 0.25 um windows,84993,not timed,not timed,not timed,0,0 router violations; 46 trunk shapes below M5 beyond reach (0.10 um windows: 544 violations; stopped),not measured,runs/clock-layers.rst
+route-7,2026-12-25,456d712 (release run: clean checkout; make signoff SIGNOFF_ARGS=--record; 14460 s),8,make signoff: GDS and views; sign-off FAIL (hold at FF; stale pending rows for setup; slew and record); own checks pass but rules (92 clock shapes),84993,+2.5 at SS (sign-off; -29.0 extracted after detailed routing; -4.3 after detailed placement),0.00,-3.1 FF,0,0 router violations; DRC pass,13344,runs/route-7.rst
