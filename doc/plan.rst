@@ -199,7 +199,7 @@ The floorplan stage builds this outline and stops if the netlist fills the core 
 
 Data enters at the north edge and leaves at the south edge. The eight front macros stand in one row along the north edge, flush with the core, each mirrored and never rotated so that its pins (all on one edge, on M4) face a channel. From west to east the row holds the descriptor queue, a 19.5 um channel for ingress and job setup under the ``in_*`` pins, the two job-table macros facing each other across the 24 um spine channel, and the five stack macros in two mirrored pairs and one single with 8 um between groups. The row is 209.1 um wide with its channels. It starts 9 um from the core's west edge, which leaves room for the west pass-through column, and ends 18.5 um from the east edge. The ingress channel was 10 um wide, with the row centred, until the third routing pass, in which the registered write port's flops filled it and global routing overflowed 484 tracks there (runs/route-3.rst). The macros east of the channel kept their places when it was widened. The spine channel is as wide as it is because about a thousand job-table pins leave through it: at 15 um its mouth overflowed 1,496 routing tracks. The two leaf-queue macros stand on the south edge on either side of the spine's axis, 10 um apart, facing each other. Every macro has a 2 um halo. Beside the halo at the pin edge of each 64x256 RAM, a soft placement blockage 2.16 um wide keeps global placement out and leaves room for the hold buffers at those pins, which the legalizer may use. Tap cells stand every 25 um.
 
-The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is placed near its far loads before repair. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands at the west pass-through column beside ``rst_fabric_n``, so that the fabric tree clocks it from a column leaf. Midway between the columns, as it stood until the fourth pass, it was 103 um from any leaf, and the leaf buffer of its own that the ECO stage then gave it set the fabric clock's skew (83.0 ps at FF). Detailed placement builds the pass-through clear tree before repair: a buffer for each group of at most 24 column gates and a driver for the group buffers. Left to repair, the clear reached the columns through a chain of buffers each driving about 100 gates, 566 ps of slew with the synchronizer midway (fourth pass) and 0.9 ns of the 1 ns fabric period with it at the west edge (fifth pass).
+The pass-through pins stand on the west and east edges inside the north row's height, each bit of ``map_in`` on the same M6 track as its bit of ``map_out``, so that the bus crosses above the macros. Scan flops, clock gates and cells with four or more inputs get one site of placement padding on each side. Each reset synchronizer is placed near its far loads before repair. The core's drives the ``in_ready`` gate at the north edge and the ``out_valid`` gate at the south edge, so it stands 40% of the way from ``out_valid`` to ``in_ready``, since ``out_valid`` has the shorter budget (454 ps against 544). At the north edge, beside its pin, its wire to ``out_valid`` took 266.8 ps in the first routing pass. The fabric's stands at the west pass-through column beside ``rst_fabric_n``, so that the fabric tree clocks it from a column leaf. Midway between the columns, as it stood until the fourth pass, it was 103 um from any leaf, and the leaf buffer of its own that the ECO stage then gave it set the fabric clock's skew (83.0 ps at FF). Detailed placement builds the pass-through clear tree before repair: a buffer for each group of at most 24 column gates and a driver for the group buffers. Left to repair, the clear reached the columns through a chain of buffers each driving about 100 gates, 566 ps of slew with the synchronizer midway (fourth pass) and 0.9 ns of the 1 ns fabric period with it at the west edge (fifth pass). Every other data net with more than 32 loads leaves placement as a buffer tree built by load location, in groups of at most 16 loads, before repair (flow/fanout_tree.tcl). Left to repair, the loop datapath's select nets became daisy chains of large buffers with about 100 loads each, whose routed resistance was about 1.7 times the estimate's, since the router joins a hundred pins in a chain: -114.7 ps at SS after detailed routing in the sixth pass, against -29.0 ps with the trees in the release run (runs/route-7.rst).
 
 The lanes are placed by timing-driven global placement, not in fenced stripes, because flat synthesis keeps a lane's name on too few of its cells (1,325 in eight lanes) to fence a lane's logic.
 
