@@ -81,4 +81,12 @@ Own checks: floorplan, clocks (clk_core 64.4 ps skew and 287.8 ps insertion at S
 After the pass
 ==============
 
-The three pending rows that this pass closed (setup, slew, record) are removed. For hold, the ECO stage's first step now keeps 10 ps of margin at the registers and gives the macros 30 ps more, as extra hold uncertainty on their clock pins during that repair only (flow/eco_route.tcl). It was run on this pass's routed database in a scratch folder at six threads; its result is in the README's status.
+The three pending rows that this pass closed (setup, slew, record) are removed. For hold, the ECO stage's first step now keeps 10 ps of margin at the registers and gives the macros 30 ps more, as extra hold uncertainty on their clock pins during that repair only (flow/eco_route.tcl). It was run on this pass's routed database in a scratch folder at six threads (runs/trial-7-eco-hold.txt):
+
+::
+
+    ECO first step                               cells changed   SS setup   FF hold   after the reroute
+    release run: 20 ps margin everywhere                  6,928      -4.1      -3.2
+    trial: 10 ps, and 30 ps more at the macros            1,268      -6.6      +8.4
+
+Hold at FF is met after the reroute with 8.4 ps to spare, with a fifth of the changes. Setup at SS reads 2.5 ps worse than in the release run after the reroute, which the second step's Vt swaps took from -4.1 to +0.6 ps there; the trial's second step, views and sign-off were not run. It has not been through a clean-checkout run.
