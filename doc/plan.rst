@@ -210,7 +210,7 @@ Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fif
 
 Sign-off's IR analysis takes each macro's power from Liberty and the workload's activity and adds the power given for it in the sign-off configuration (3 mW for each 128x64 register file and 256x32 RAM, 6 mW for each 64x256 RAM). A register file is thus analysed at 9.05 mW, a 256x32 RAM at 6.09 and a 64x256 RAM at 9.1, more than the requirement's figures for analysis alone. The grid is designed against the larger figures, so meeting 3% there meets it for the requirement's figures too.
 
-Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. In the fourth pass 92 shapes fell beyond it, and 124 in the fifth, in which the tree cells had three sites of placement padding on each side to give the router room at their pins. Some are not pin access at all: the router left M5 for runs of up to 4 um on M4 where the global route had M6. The padding was taken out again. In a second attempt the clock nets of the sixth pass were routed alone, every other net held back, and 138 shapes still fell beyond the reach, against 134 with every net routed (runs/clock-layers.rst): the misses are not congestion but local nets between tree cells one or two um apart, which the router joins on M2 and M3, and M5 track changes through short M4 jogs. In a third attempt the trunk was routed alone with M2 to M4 obstructed except windows of 0.25 um around its pins, and 46 shapes remained, between tree cells whose windows touch (runs/clock-layers.rst). The rule stays open until a routed pass carries such a pre-route of the trunk.
+Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. In the fourth pass 92 shapes fell beyond it, and 124 in the fifth, in which the tree cells had three sites of placement padding on each side to give the router room at their pins. Some are not pin access at all: the router left M5 for runs of up to 4 um on M4 where the global route had M6. The padding was taken out again. In a second attempt the clock nets of the sixth pass were routed alone, every other net held back, and 138 shapes still fell beyond the reach, against 134 with every net routed (runs/clock-layers.rst): the misses are not congestion but local nets between tree cells one or two um apart, which the router joins on M2 and M3, and M5 track changes through short M4 jogs. In a third attempt the trunk was routed alone with M2 to M4 obstructed except windows of 0.25 um around its pins, and 46 shapes remained, between tree cells whose windows touch; routing the signals around that trunk has not yet run (runs/clock-layers.rst). The rule stays open until a routed pass carries such a pre-route of the trunk.
 
 Wire parasitics are estimated in placement, the clock-tree stage and global routing from values measured on the extraction of a routed pass (runs/rc-measure.txt). Fitted per layer over 96,940 routed nets, the extraction's resistance and capacitance per micron came close to the platform's values. The estimate was optimistic because of detours and vias: extraction gave 1.079 times the placement estimate's wire capacitance on nets above 5 fF, and 0.0338 kohm per micron of half perimeter, vias included, on nets above 50 um, against 0.0323 in the platform's estimate. The signal estimate uses those two figures, and each layer takes its measured values for global-route parasitics.
 

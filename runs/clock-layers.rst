@@ -34,4 +34,4 @@ The third attempt gives the router no choice. The script runs/clock-layers-3.tcl
     0.25 um                  21,297         0 violations after 1,876 s; 46 shapes beyond reach
     0.10 um                  17,892         544 violations after eight iterations (45 min), stopped
 
-With windows of 0.25 um the count fell from 138 to 46. What remains is again local: clock gates and buffers so close that their windows touch, so that an M2 run between them stays inside the union of the windows (``clknet_leaf_7_clk_core``, the egress unit's clock gates), and short M4 jogs inside a window. Windows of 0.1 um left the via stacks too little room and did not converge. The second phase, which shows whether the router keeps the trunk's wires when it routes the signals, was started with 0.25 um windows at three threads; its result is given in the README's status when it has finished, and the class stays open in signoff/pending until a routed pass carries the method.
+With windows of 0.25 um the count fell from 138 to 46. What remains is again local: clock gates and buffers so close that their windows touch, so that an M2 run between them stays inside the union of the windows (``clknet_leaf_7_clk_core``, the egress unit's clock gates), and short M4 jogs inside a window. Windows of 0.1 um left the via stacks too little room and did not converge. The second phase, which shows whether the router keeps the trunk's wires when it routes the signals, was started with 0.25 um windows at three threads and stopped at once: the router refused the global routes read back from the guide file (DRT-0218, a guide not connected to its net), so that phase was not judged. The class stays open in signoff/pending. The next step is to keep the signal nets' guides in the database instead of clearing and reading them back, by routing the trunk in a copy of the database and copying its wires into the original before its detailed routing.
