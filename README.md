@@ -44,7 +44,7 @@ Each open item stands in signoff/pending with its figure and cause.
 
 ## Release
 
-Release 1.0 is commit 456d712, with the release run above (runs/route-7.rst) behind its figures. It is **not signed off**: the sign-off command's verdict is `SIGNOFF FAIL`, so `signoff run signoff/voxelizer.toml --release` was not run. What stays listed in signoff/pending: hold at FF (-3.1 ps, five stack-bank write-data pins; cause: the ECO stage's reroute moves the bank clock wires), clock layers (92 shapes; cause: local nets between adjacent tree cells and M5 track jogs on M4), and `make signoff` (not yet passing). The hand-off views in build/flow/views come from that run: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF, netlist, SPEF and the constraints of each mode; doc/integration.rst gives its figures.
+Release 1.0 is commit 456d712 (tag `release-1.0`), with the release run above (runs/route-7.rst) behind its figures. It is **not signed off**: the sign-off command's verdict is `SIGNOFF FAIL`, so `signoff run signoff/voxelizer.toml --release` was not run. What stays listed in signoff/pending: hold at FF (-3.1 ps, five stack-bank write-data pins; cause: the ECO stage's reroute moves the bank clock wires), clock layers (92 shapes; cause: local nets between adjacent tree cells and M5 track jogs on M4), and `make signoff` (not yet passing). The release run built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF, netlist, SPEF and the constraints of each mode; doc/integration.rst gives its figures.
 
 ## Documents
 
