@@ -89,4 +89,4 @@ The three pending rows that this pass closed (setup, slew, record) are removed. 
     release run: 20 ps margin everywhere                  6,928      -4.1      -3.2
     trial: 10 ps, and 30 ps more at the macros            1,268      -6.6      +8.4
 
-Hold at FF is met after the reroute with 8.4 ps to spare, with a fifth of the changes. Setup at SS reads 2.5 ps worse than in the release run after the reroute, which the second step's Vt swaps took from -4.1 to +0.6 ps there; the trial's second step, views and sign-off were not run. It has not been through a clean-checkout run.
+Hold at FF is met after the reroute with 8.4 ps to spare, with a fifth of the changes. Setup at SS reads 2.5 ps worse than in the release run after the reroute; the trial's second step (Vt swaps, nine cells) took it to +2.1 ps, with hold at FF still +8.4 ps. That step's report also counts 30 pins over their slew limit at some corner on the extracted wires, where the release run had none; which pins, and why, has not been read yet. The trial's views and sign-off were not run, and it has not been through a clean-checkout run.
