@@ -89,4 +89,4 @@ The three pending rows that this pass closed (setup, slew, record) are removed. 
     release run: 20 ps margin everywhere                  6,928      -4.1      -3.2
     trial: 10 ps, and 30 ps more at the macros            1,268      -6.6      +8.4
 
-Hold at FF is met after the reroute with 8.4 ps to spare, with a fifth of the changes. Setup at SS reads 2.5 ps worse than in the release run after the reroute; the trial's second step (Vt swaps, nine cells) took it to +2.1 ps, with hold at FF still +8.4 ps. That step's report also counts 30 pins over their slew limit at some corner on the extracted wires, where the release run had none; which pins, and why, has not been read yet. The trial's views and sign-off were not run, and it has not been through a clean-checkout run.
+Hold at FF is met after the reroute with 8.4 ps to spare, with a fifth of the changes. Setup at SS reads 2.5 ps worse than in the release run after the reroute; the trial's second step (Vt swaps, nine cells) took it to +2.1 ps, with hold at FF still +8.4 ps. That step's report also counts 30 pins over their slew limit at some corner on the extracted wires, where the release run had none. Read on the trial's database (all three corners, extracted): they are hold buffers of the first step (``hold8047`` to ``hold8221``, outputs up to 540.8 ps against 320 at SS) and the gates and fanout-tree buffers that they drive, most in the job setup unit (``u_job_setup._7059_/A``, 561.1 ps). The first step repairs slew before it repairs hold, so the hold buffers' nets are never judged for slew before the reroute; the fix, not yet made or tried, is a second slew repair after the hold repair. The trial's views and sign-off were not run, and it has not been through a clean-checkout run.

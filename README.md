@@ -36,7 +36,7 @@ Figures are from the release run (runs/route-7.rst): `make signoff SIGNOFF_ARGS=
 The block is not signed off. The release run gave `SIGNOFF FAIL` (25 checks passed; failed: slack, electrical, record), and `make signoff` failed on the sign-off command and on `check-rules`; every other own check passed.
 
 - Setup is met (+2.5 ps at SS) and no pin is over its slew limit. The electrical and record checks, and the setup part of the slack check, failed only because their pending rows were stale: nothing failed under them. The rows are removed after the run. The gain came from placement: high-fanout data nets are now built as buffer trees by load location before repair (flow/fanout_tree.tcl), where repair had left daisy chains of BUFx24 with about 100 loads each, whose routed resistance the estimates missed (-114.7 ps after detailed routing in the sixth pass, -29.0 ps in the release run; runs/route-7.rst).
-- Open: hold at FF, -3.1 ps on five stack-bank write-data pins in both modes. The ECO stage's hold repair left them 20 ps, and its full reroute took 23 ps. The ECO stage now gives the macros 30 ps more hold margin than the registers (10 ps), as extra hold uncertainty on their clock pins during that repair only. In a trial of that step on the release run's routed database, hold at FF read +8.4 ps after the reroute, with 1,268 cells changed instead of 6,928, and setup at SS -6.6 ps, +2.1 ps after the second step's Vt swaps (runs/trial-7-eco-hold.txt). The same trial counts 30 pins over their slew limit at some corner in the flow's own report, where the release run had none; not yet read. The trial did not go on to sign-off, and no clean-checkout run carries it yet.
+- Open: hold at FF, -3.1 ps on five stack-bank write-data pins in both modes. The ECO stage's hold repair left them 20 ps, and its full reroute took 23 ps. The ECO stage now gives the macros 30 ps more hold margin than the registers (10 ps), as extra hold uncertainty on their clock pins during that repair only. In a trial of that step on the release run's routed database, hold at FF read +8.4 ps after the reroute, with 1,268 cells changed instead of 6,928, and setup at SS -6.6 ps, +2.1 ps after the second step's Vt swaps (runs/trial-7-eco-hold.txt). The same trial counts 30 pins over their slew limit at some corner in the flow's own report, where the release run had none: hold buffers that the step adds after its slew repair, and the gates they drive, most in the job setup unit (up to 561 ps against 320 at SS); a second slew repair after the hold repair is the fix, not yet made. The trial did not go on to sign-off, and no clean-checkout run carries it yet.
 - Open: clock layers, 92 clock shapes off M5 to M7 beyond the 0.5 um pin-access reach. Three attempts are recorded in runs/clock-layers.rst; the third (the trunk routed first, with M2 to M4 obstructed except small windows at its pins) cut them to 46 on its own; its second phase, which routes the signals around the trunk, stopped at the start (the router refused the global routes read back from file) and has not been judged.
 - Open: `make signoff` has not yet passed from a clean checkout.
 
