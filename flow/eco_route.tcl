@@ -11,6 +11,14 @@ if {![grt::have_routes]} { error "detail_route.odb holds no global routes" }
 load_corners $corners
 set_wire_models
 bar_cells
+# Nets that the repairs below make or change get placement estimates, while every other net keeps its
+# extracted parasitics, read after. Without the estimate they were timed by wire load model (EST-0027), so
+# hold repair saw no wire behind its delay cells. On the seventh pass's routed database it then put 803
+# delay cells in (repair only, twelve threads), some at the driver's end of 40 um wires, and in a routed
+# trial at six threads 30 pins stood over a slew limit after the reroute. With the estimate, the same
+# repairs put 41 in, 4 more after the second slew repair, and left no slew miss on the repair's
+# parasitics (repair only, twelve threads; not yet routed).
+estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
 read_built_constraints
 set routed_timing [timing_lines]
@@ -155,6 +163,21 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_itera
 set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
 repair_hold $hold_margin
 set_clock_uncertainty -hold $base_hold_uncertainty $macro_clock_pins
+set hold_timing [timing_lines]
+set hold_slew_pins [sta::max_slew_violation_count]
+# Hold repair comes after the slew repair and does not hold the slew limit. In a trial of this step on the
+# seventh pass's routed database (runs/trial-7-eco-hold.txt), 30 pins stood over a slew limit after the
+# reroute, up to 561 ps at SS against 320: HB4xp67 delay cells that hold repair had put at the driver's end
+# of 40 um wires in job setup's write path to the job table, and the gates that they drive. So slew and
+# capacitance are repaired again after hold, then hold once more for what that took back, then slew once
+# more for the delay cells of that second round.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+set second_slew_pins [sta::max_slew_violation_count]
+set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
+repair_hold $hold_margin
+set_clock_uncertainty -hold $base_hold_uncertainty $macro_clock_pins
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+set third_slew_pins [sta::max_slew_violation_count]
 set repaired_timing [timing_lines]
 
 # only new and resized cells may move while they are legalized
@@ -213,7 +236,12 @@ write_stage_report eco_route [list \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on M6 and M7: $reserved_shapes, on a reserved track: [llength $reserved_misses]"] \
   "timing before the fixes, extracted" $routed_timing \
-  "timing after repair (slew margin $slew_margin%, capacitance margin $cap_margin%, setup margin $setup_margin_ps ps capped at $setup_iterations iterations, hold margin $hold_margin ps, $macro_hold_extra ps more at the macros)" $repaired_timing \
+  "timing after slew, setup and hold repair (slew margin $slew_margin%, capacitance margin $cap_margin%, setup margin $setup_margin_ps ps capped at $setup_iterations iterations, hold margin $hold_margin ps, $macro_hold_extra ps more at the macros)" $hold_timing \
+  "pins over their slew limit at some corner, on the repair's parasitics" [list \
+    "after the hold repair: $hold_slew_pins" \
+    "after the second slew repair: $second_slew_pins" \
+    "after the second hold repair and a third slew repair: $third_slew_pins"] \
+  "timing after the second hold repair and the third slew repair" $repaired_timing \
   "timing after legalization" $legal_timing \
   "timing with extracted parasitics of the new routes" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]
