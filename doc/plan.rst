@@ -226,3 +226,8 @@ After the tree is built, every ungated register whose clock net is not a leaf ne
 The scan chains are stitched by location after global placement and reordered once the tree is built, a leaf net at a time, keeping each chain's flops and its first and last. A scan path between flops of different leaf nets sees their arrival difference as hold, and in the third routing pass every one of the 1,586 scan paths that took hold buffers crossed leaf nets (runs/route-3.rst).
 
 The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address, data and write enable were selected combinationally from the ingress beat decode, so its pins were the worst case: in the first routing pass they ended at -625.7 ps at SS after global routing and -1,057.7 ps at sign-off (runs/route-1.rst). The queue therefore registers the macro's write port. A write reaches the macro one cycle after ingress decodes it, and a pending write holds the port for that cycle, so a read never overtakes a committed word.
+
+Closing on the routed database
+------------------------------
+
+The ECO stage finishes on the routed database in two steps. The first (flow/eco_route.tcl) reads the detailed-routing stage's extraction for every net, while nets that its repairs make or change are estimated from placement with the measured wire values above. Without those estimates the new nets were timed by wire load model, with no wire at all, so hold repair saw nothing behind its delay cells and put some at the driver's end of 40 um wires, which broke the slew limit once routed (runs/trial-7-eco-hold.txt). The step gives any group of registers whose clock pin has more than 55 ps of slew at TT a leaf buffer of its own, repairs slew and capacitance with 15% and 10% margins and setup with 15 ps, then hold with 10 ps at the registers and 30 ps more at the ten macros' clock pins, as extra hold uncertainty on those pins during that repair only. The reroute that follows moves the banks' clock wires: in the release run it took 23 ps of hold from the stack banks' write-data pins, where a margin of 20 ps on every endpoint had cost 6,463 delay cells (runs/route-7.rst). Hold repair does not keep the slew limit, so slew is repaired again after it, then hold and slew once more. Only new and resized cells move while they are legalized. Every signal and clock wire is then removed and routed again from the global routes, since an incremental detailed route among the old wires stopped at 70 violations in the fourth pass (runs/route-4.rst). The second step (flow/eco.tcl) recovers setup by Vt swaps alone, chosen on the first step's extraction; the kit's flavours share footprints and pin shapes, so a swap needs no new routing.
