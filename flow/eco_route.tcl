@@ -11,14 +11,6 @@ if {![grt::have_routes]} { error "detail_route.odb holds no global routes" }
 load_corners $corners
 set_wire_models
 bar_cells
-# Nets that the repairs below make or change get placement estimates, while every other net keeps its
-# extracted parasitics, read after. Without the estimate they were timed by wire load model (EST-0027), so
-# hold repair saw no wire behind its delay cells. On the seventh pass's routed database it then put 803
-# delay cells in (repair only, twelve threads), some at the driver's end of 40 um wires, and in a routed
-# trial at six threads 30 pins stood over a slew limit after the reroute. With the estimate, the same
-# repairs put 41 in, 4 more after the second slew repair, and left no slew miss on the repair's
-# parasitics (repair only, twelve threads; not yet routed).
-estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build/detail_route.spef }
 read_built_constraints
 set routed_timing [timing_lines]
@@ -134,50 +126,12 @@ set slew_margin 15
 set cap_margin 10
 set setup_margin_ps 15
 set setup_iterations 400
-# The full reroute takes hold from the SRAM inputs above all: 16 ps from the stack banks' write data at FF
-# in the fifth pass, and 23 ps in the seventh, where a margin of 20 ps on every endpoint cost 6,463 hold
-# buffers and still left five write-data pins 0.3 to 3.2 ps short. The macro clock pins' own wires (21 ps
-# at FF on one bank) move with the reroute. So the margin is 10 ps at the registers, as in the earlier
-# stages, and 30 ps more at the macros, given as extra hold uncertainty on the macro clock pins during this
-# repair only; the constraints' own value is restored after it.
-set hold_margin 10
-set macro_hold_extra 30
-set sdc_file [open $::func_sdc]
-set sdc_text [read $sdc_file]
-close $sdc_file
-if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk_core\]} $sdc_text -> base_hold_uncertainty]} {
-  error "no hold uncertainty of clk_core in $::func_sdc"
-}
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend macro_clock_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-}
-if {[llength $macro_clock_pins] < 10} { error "[llength $macro_clock_pins] macro clock pins found, ten macros expected" }
+# the full reroute took 16 ps of hold from the stack banks' write data at FF in the fifth pass, which this
+# step had left with 10 ps, so the hold margin covers that loss
+set hold_margin 20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations -verbose
-set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
 repair_hold $hold_margin
-set_clock_uncertainty -hold $base_hold_uncertainty $macro_clock_pins
-set hold_timing [timing_lines]
-set hold_slew_pins [sta::max_slew_violation_count]
-# Hold repair comes after the slew repair and does not hold the slew limit. In a trial of this step on the
-# seventh pass's routed database (runs/trial-7-eco-hold.txt), 30 pins stood over a slew limit after the
-# reroute, up to 561 ps at SS against 320: HB4xp67 delay cells that hold repair had put at the driver's end
-# of 40 um wires in job setup's write path to the job table, and the gates that they drive. So slew and
-# capacitance are repaired again after hold, then hold once more for what that took back, then slew once
-# more for the delay cells of that second round.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-set second_slew_pins [sta::max_slew_violation_count]
-set_clock_uncertainty -hold [expr {$base_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
-repair_hold $hold_margin
-set_clock_uncertainty -hold $base_hold_uncertainty $macro_clock_pins
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-set third_slew_pins [sta::max_slew_violation_count]
 set repaired_timing [timing_lines]
 
 # only new and resized cells may move while they are legalized
@@ -236,12 +190,7 @@ write_stage_report eco_route [list \
     "signal wires on M8 or M9: [llength $grid_misses]" \
     "wire shapes on M6 and M7: $reserved_shapes, on a reserved track: [llength $reserved_misses]"] \
   "timing before the fixes, extracted" $routed_timing \
-  "timing after slew, setup and hold repair (slew margin $slew_margin%, capacitance margin $cap_margin%, setup margin $setup_margin_ps ps capped at $setup_iterations iterations, hold margin $hold_margin ps, $macro_hold_extra ps more at the macros)" $hold_timing \
-  "pins over their slew limit at some corner, on the repair's parasitics" [list \
-    "after the hold repair: $hold_slew_pins" \
-    "after the second slew repair: $second_slew_pins" \
-    "after the second hold repair and a third slew repair: $third_slew_pins"] \
-  "timing after the second hold repair and the third slew repair" $repaired_timing \
+  "timing after repair (slew margin $slew_margin%, capacitance margin $cap_margin%, setup margin $setup_margin_ps ps capped at $setup_iterations iterations, hold margin $hold_margin ps)" $repaired_timing \
   "timing after legalization" $legal_timing \
   "timing with extracted parasitics of the new routes" [timing_lines] \
   "clock arrival (ps)" [clock_lines]]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 source $flow_dir/route_checks.tcl
 
-read_db $build/eco.odb
+read_db $build/eco_hold.odb
 set block [ord::get_db_block]
 load_corners $corners
 set_wire_models

@@ -3,7 +3,7 @@
 BACKEND := flow/backend.tcl $(COMMON)
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts global_route detail_route eco_route eco finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS)) views-shift \
+.PHONY: cts global_route detail_route eco_route eco eco_hold finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS)) views-shift \
         check-abstract check-abstract-selftest
 
 cts: detail_place
@@ -29,8 +29,14 @@ eco: eco_route
 	@$(STAGE) eco $(FLOW_BUILD)/eco.odb "$(FLOW_BUILD)/eco_route.stamp flow/eco.tcl flow/eco_swaps.tcl flow/route_checks.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/eco.tcl
 
-finish: eco
-	@$(STAGE) finish $(FLOW_BUILD)/final.gds "$(FLOW_BUILD)/eco.stamp flow/finish.tcl flow/route_checks.tcl $(BACKEND)" \
+# the third step mends the hold misses that the reroute leaves, with a delay cell at each pin and only the
+# touched nets routed again
+eco_hold: eco
+	@$(STAGE) eco_hold $(FLOW_BUILD)/eco_hold.odb "$(FLOW_BUILD)/eco.stamp flow/eco_hold.tcl flow/route_checks.tcl $(BACKEND)" \
+	  $(OPENROAD) flow/eco_hold.tcl
+
+finish: eco_hold
+	@$(STAGE) finish $(FLOW_BUILD)/final.gds "$(FLOW_BUILD)/eco_hold.stamp flow/finish.tcl flow/route_checks.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/finish.tcl
 
 # one session for the layout views, then one for each corner's timing view
