@@ -71,4 +71,4 @@ The worst path at SS (read on the first step's database and extraction at three 
 After the pass
 ==============
 
-The first step goes back to the release run's version (20 ps of hold margin on every endpoint, commit 456d712), whose result is known: -4.1 ps at SS and -3.2 ps hold at FF after the reroute, +0.6 ps setup after the Vt swaps, and -3.1 ps hold at FF at sign-off on five stack-bank write-data pins. A third step (flow/eco_hold.tcl) mends what the reroute leaves: for each endpoint under 5 ps of hold, the smallest HB delay cell that meets it, placed at the endpoint's pin and legalized within 200 sites and 20 rows, the stage failing if a cell lands more than 10 um from its pin; a cell is taken out again if it would leave the endpoint under 10 ps of setup; only the touched nets are routed again. Its trial on the release run's database is in runs/trial-8-eco-hold.txt.
+The first step goes back to the release run's version (20 ps of hold margin on every endpoint, commit 456d712), whose result is known: -4.1 ps at SS and -3.2 ps hold at FF after the reroute, +0.6 ps setup after the Vt swaps, and -3.1 ps hold at FF at sign-off on five stack-bank write-data pins. A third step (flow/eco_hold.tcl) mends what the reroute leaves: for each endpoint under 5 ps of hold, the smallest HB delay cell that meets it, placed at the endpoint's pin and legalized within 200 sites and 20 rows, the stage failing if a cell lands more than 10 um from its pin; a cell is taken out again if it would leave the endpoint under 10 ps of setup; only the touched nets are routed again. Its trial on the release run's database (runs/trial-8-eco-hold.txt) added six HB1xp67 cells 3.4 to 3.9 um from their pins and read hold +5.3 ps at FF and setup +0.6 ps at SS on its extraction, with no router violation; finished by the flow's finish stage in the same scratch folder, that database was judged ``SIGNOFF PASS`` by the sign-off command (29 passed; setup +2.5 ps at SS, hold +5.3 ps at FF; runs/trial-8-signoff.txt). The project's rule check on it still fails on clock layers (92 shapes). A clean-checkout run of the flow with the third step has not been made.

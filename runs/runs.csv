@@ -38,3 +38,4 @@ clock-layers-3,2026-12-25,sixth pass's global_route.odb (8c7083e); runs/clock-la
 route-7,2026-12-25,456d712 (release run: clean checkout; make signoff SIGNOFF_ARGS=--record; 14460 s),8,make signoff: GDS and views; sign-off FAIL (hold at FF; stale pending rows for setup; slew and record); own checks pass but rules (92 clock shapes),84993,+2.5 at SS (sign-off; -29.0 extracted after detailed routing; -4.3 after detailed placement),0.00,-3.1 FF,0,0 router violations; DRC pass,13344,runs/route-7.rst
 trial-7-eco-hold,2026-12-25,flow/eco_route.tcl after 456d712 on the release run's detail_route.odb (6 threads),8,ECO first step (reroute; second step and sign-off not run),84993,-6.6 at SS extracted after the reroute,-0.02,+8.4 FF,0,0 router violations,not measured,runs/route-7.rst
 route-8,2026-12-26,7206119 (clean checkout; make signoff SIGNOFF_ARGS=--record; stopped by hand in finish),8,ECO stage (both steps); no sign-off,84993,-130.2 at SS extracted after the Vt swaps (-202.8 after the reroute; -29.0 after detailed routing),-0.36,+10.0 FF,0,0 router violations,not measured,runs/route-8.rst
+trial-8-eco-hold,2026-12-26,flow/eco_hold.tcl and finish.tcl of f5530c9 on the release run's eco.odb (456d712; 12 threads),8,ECO third step and finish; sign-off PASS (29 passed); check-rules fails (92 clock shapes); not a clean run,84993,+2.5 at SS (sign-off; +0.6 flow extraction),0.00,+5.3 FF,0,0 router violations; DRC pass,13345,runs/trial-8-signoff.txt

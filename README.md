@@ -12,7 +12,7 @@ Figures are from the release run (runs/route-7.rst): `make signoff SIGNOFF_ARGS=
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup met: +2.5 ps at SS, +161.3 at TT, +216.7 at FF; hold +27.2 ps at SS, +22.4 at TT, **-3.1 ps at FF** on five stack-bank write-data pins (9.0 ps in all, estimate), in both modes | release run, sign-off |
+| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup met: +2.5 ps at SS, +161.3 at TT, +216.7 at FF; hold +27.2 ps at SS, +22.4 at TT, **-3.1 ps at FF** on five stack-bank write-data pins (9.0 ps in all, estimate), in both modes. With the ECO stage's third step on that database (trial, f5530c9): setup +2.5 ps at SS, hold +5.3 ps at FF, sign-off's slack check passes | release run, sign-off; trial: runs/trial-8-signoff.txt |
 | port skew, clock slew | sign-off's limits | pass; port skew 33.8 ps, clock slew 54.1 ps | release run, sign-off |
 | clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 64.4 ps and 287.8 ps at SS, 48.3 and 221.9 at TT, 43.1 and 189.1 at FF; clk_fabric 28.3 and 256.7 at SS, 29.1 and 219.7 at TT, 30.9 and 203.5 at FF; pass | release run, `make check-clocks` |
 | electrical | Liberty's slew and capacitance limits | pass; no pin over a limit at any corner | release run, sign-off |
@@ -33,18 +33,19 @@ Figures are from the release run (runs/route-7.rst): `make signoff SIGNOFF_ARGS=
 
 ## Status
 
-The block is not signed off. The release run gave `SIGNOFF FAIL` (25 checks passed; failed: slack, electrical, record), and `make signoff` failed on the sign-off command and on `check-rules`; every other own check passed.
+The block is not signed off: no clean-checkout `make signoff` has passed yet.
 
-- Setup is met (+2.5 ps at SS) and no pin is over its slew limit. The electrical and record checks, and the setup part of the slack check, failed only because their pending rows were stale: nothing failed under them. The rows are removed after the run. The gain came from placement: high-fanout data nets are now built as buffer trees by load location before repair (flow/fanout_tree.tcl), where repair had left daisy chains of BUFx24 with about 100 loads each, whose routed resistance the estimates missed (-114.7 ps after detailed routing in the sixth pass, -29.0 ps in the release run; runs/route-7.rst).
-- Open: hold at FF, -3.1 ps on five stack-bank write-data pins in both modes. The ECO stage's hold repair left them 20 ps, and its full reroute took 23 ps. The ECO stage now gives the macros 30 ps more hold margin than the registers (10 ps), as extra hold uncertainty on their clock pins during that repair only. In a trial of that step on the release run's routed database, hold at FF read +8.4 ps after the reroute, with 1,268 cells changed instead of 6,928, and setup at SS -6.6 ps, +2.1 ps after the second step's Vt swaps (runs/trial-7-eco-hold.txt). The same trial counts 30 pins over their slew limit at some corner in the flow's own report, where the release run had none: hold buffers that the step adds after its slew repair, and the gates they drive, most in the job setup unit (up to 561 ps against 320 at SS); a second slew repair after the hold repair is the fix, not yet made. The trial did not go on to sign-off, and no clean-checkout run carries it yet.
-- Open: clock layers, 92 clock shapes off M5 to M7 beyond the 0.5 um pin-access reach. Three attempts are recorded in runs/clock-layers.rst; the third (the trunk routed first, with M2 to M4 obstructed except small windows at its pins) cut them to 46 on its own; its second phase, which routes the signals around the trunk, stopped at the start (the router refused the global routes read back from file) and has not been judged.
-- Open: `make signoff` has not yet passed from a clean checkout.
+- Release run (commit 456d712, runs/route-7.rst): `SIGNOFF FAIL` (25 checks passed; failed: slack, electrical, record), and `make signoff` failed on the sign-off command and on `check-rules`. Setup was met (+2.5 ps at SS) with no pin over its slew limit; electrical, record and the setup part of slack failed only on stale pending rows, since removed. Hold at FF missed by 3.1 ps on five stack-bank write-data pins in both modes.
+- Eighth pass (clean checkout of 7206119, runs/route-8.rst): a stronger hold repair ahead of the ECO stage's full reroute, with placement estimates for the changed nets. It met hold after the reroute (+10.0 ps at FF) but put delay cells that the legalizer moved to the far side of a stack bank; setup at SS fell to -202.8 ps after the reroute and -130.2 ps after the Vt swaps, and the run was stopped in the finish stage. That change is withdrawn.
+- Hold fix now in the flow: the ECO stage's first step is back to the release run's version, and a third step (flow/eco_hold.tcl) puts the smallest delay cell that meets each remaining hold miss beside its pin and routes only the touched nets again. On the release run's database after the second step, at the flow's twelve threads, it added six HB1xp67 cells 3.4 to 3.9 um from their pins and read hold +5.3 ps at FF and setup +0.6 ps at SS on its extraction, with no router violation and no slew miss (runs/trial-8-eco-hold.txt). The sign-off command judged that database (finished by the flow's finish stage in the same scratch folder) `SIGNOFF PASS`, 29 checks passed, with setup +2.5 ps at SS and hold +5.3 ps at FF in both modes (runs/trial-8-signoff.txt). That is a trial on a database built partly in a scratch folder, not a clean-checkout run, so it is not the block's sign-off; the project's rule check on it still fails on clock layers (92 shapes), as in the release run.
+- Open: clock layers, 92 clock shapes off M5 to M7 beyond the 0.5 um pin-access reach. Three attempts are recorded in runs/clock-layers.rst; the third (the trunk routed first, with M2 to M4 obstructed except small windows at its pins) cut them to 46 on its own; its second phase, which routes the signals around the trunk, stopped at the start (the router refused the global routes read back from file) and has not been judged. No new attempt was made after the release run.
+- Open: `make signoff` from a clean checkout with the third ECO step has not been run (about four hours at twelve threads).
 
 Each open item stands in signoff/pending with its figure and cause.
 
 ## Release
 
-Release 1.0 is commit 456d712 (tag `release-1.0`), with the release run above (runs/route-7.rst) behind its figures. It is **not signed off**: the sign-off command's verdict is `SIGNOFF FAIL`, so `signoff run signoff/voxelizer.toml --release` was not run. What stays listed in signoff/pending: hold at FF (-3.1 ps, five stack-bank write-data pins; cause: the ECO stage's reroute moves the bank clock wires), clock layers (92 shapes; cause: local nets between adjacent tree cells and M5 track jogs on M4), and `make signoff` (not yet passing). The release run built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF, netlist, SPEF and the constraints of each mode; doc/integration.rst gives its figures.
+Release 1.0 is commit 456d712 (tag `release-1.0`), with the release run above (runs/route-7.rst) behind its figures. It is **not signed off**: the sign-off command's verdict is `SIGNOFF FAIL`, so `signoff run signoff/voxelizer.toml --release` was not run. At that commit signoff/pending listed hold at FF (-3.1 ps, five stack-bank write-data pins; cause: the ECO stage's reroute moves the bank clock wires), clock layers (92 shapes; cause: local nets between adjacent tree cells and M5 track jogs on M4), and `make signoff` (not yet passing). On main the hold row is gone, since the ECO stage's third step mends those pins on the release run's own database (trial above); the other two rows stay. The release run built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF, netlist, SPEF and the constraints of each mode; doc/integration.rst gives its figures.
 
 ## Documents
 
