@@ -1,6 +1,6 @@
-=======================================
-Clock layers, second and third attempts
-=======================================
+=========================================
+Clock layers, second to fifth attempts
+=========================================
 
 The rule is that every clock net above the leaf level routes on M5 to M7. The fourth and fifth routed passes left 92 and 124 clock shapes off those layers, beyond the project rule check's pin-access reach of 0.5 um from a cell of the same net. The first attempt, three sites of placement padding beside each tree cell (fifth pass), did not reduce them. The second attempt asks whether the shapes come from competition with the signal wires: the clock nets of the sixth pass's globally routed database (commit 8c7083e) were routed alone, with every other net held back as special and its guides cleared, by the script runs/clock-layers-2.tcl at three threads.
 
@@ -35,3 +35,38 @@ The third attempt gives the router no choice. The script runs/clock-layers-3.tcl
     0.10 um                  17,892         544 violations after eight iterations (45 min), stopped
 
 With windows of 0.25 um the count fell from 138 to 46. What remains is again local: clock gates and buffers so close that their windows touch, so that an M2 run between them stays inside the union of the windows (``clknet_leaf_7_clk_core``, the egress unit's clock gates), and short M4 jogs inside a window. Windows of 0.1 um left the via stacks too little room and did not converge. The second phase, which shows whether the router keeps the trunk's wires when it routes the signals, was started with 0.25 um windows at three threads and stopped at once: the router refused the global routes read back from the guide file (DRT-0218, a guide not connected to its net), so that phase was not judged. The class stays open in signoff/pending. The next step is to keep the signal nets' guides in the database instead of clearing and reading them back, by routing the trunk in a copy of the database and copying its wires into the original before its detailed routing.
+
+Fourth attempt: signals routed around the trunk
+================================================
+
+The fourth attempt completes the third. The script runs/clock-layers-4.tcl takes the third attempt's first-phase database (0.25 um windows, trunk routed, obstructions removed) and copies every other net's global routes into it from the globally routed database that the first phase started from, guide by guide in the database instead of through a guide file, then routes every other net with the trunk's wires in place. Three threads:
+
+::
+
+    copied 819,741 guides of 93,768 nets
+    phase 2 route took 8,701 s, violations 0
+
+The router kept the trunk's wires exactly. The third attempt's count of 46 is the detailed-routing stage's own check, which measures from the pins with a reach of one gcell; the project rule check measures from the cells with a reach of 0.5 um and counts 22 on the same database. The project rule check (flow/check/rules.tcl) gives the same 22 shapes on the first-phase and on the second-phase database, and reserved tracks, padding and routing pass on the second:
+
+::
+
+    sixth pass database, 0.25 um windows     shapes off M5 to M7   router violations
+    first phase (trunk alone)                22                     0
+    second phase (every net)                 22                     0, 94,005 nets routed
+
+The 22 shapes lie on nine nets, seven of them in the egress and ingress units' clusters of clock gates near the west edge (for example ``clknet_0_u_egress.g_info[4].info_clk``, an M4 jog of 0.12 um between two VIA45 cuts). A script that compares each shape with the windows shows every one inside or across a window that was opened for another trunk net's pin (the jog above lies in the windows of ``clknet_0_u_egress.g_info[0].info_clk`` and ``[2]``). The obstructions are shared by every trunk net, so a net can drop into a neighbour's window and jog there, or cross between its own pins through a neighbour's window. The two-phase route is therefore sound, and the remaining shapes need windows that only their own net can use.
+
+Fifth attempt: windows of each net's own (not completed)
+=========================================================
+
+The script runs/clock-layers-5.tcl routes the trunk alone in groups, with only the group's own windows open in M2 to M4, so that no net can use a neighbour's window. Two trunk nets go to different groups when any of their windows lie within 2 um of each other. Same database, three threads:
+
+::
+
+    trunk nets 237, groups 20 (54, 50, 43, 30, 18, 8, 6, 4, 4 nets, then eleven groups of 2 or 1)
+    group 0: 5,103 obstructions, route took 1,128 s, violations 0
+    group 1: DRT-0218 (guide not connected to design) on 8 nets whose guides had been copied back
+
+The run was stopped there, and nothing of it is judged. The router reads guides correctly on its first call in a session (group 0 here, the fourth attempt's second phase) and refused them on the second call in the same session both here and in the third attempt's second phase, so the likely cause is the second call rather than the guides. Not confirmed. The root nets of the tree reach most of the die, so a 2 um separation yields 20 groups, and at about 19 minutes a group at three threads the attempt would take hours.
+
+The class stays open in signoff/pending with the fourth attempt's figure: 22 shapes on nine nets, all in or across a window of another net, on the sixth pass's database. The flow itself is unchanged, and its release run still gives 92 (the flow routes every net at once and its ECO stage routes every wire again). What the record supports for the next change to the flow is: the detailed-routing stage routes the trunk first with the windows and then every other net in a fresh session, the ECO stage's full reroute keeps the trunk's wires, and the windows become each net's own through a few groups by a closer separation, each group in its own session.
