@@ -41,3 +41,4 @@ route-8,2026-12-26,7206119 (clean checkout; make signoff SIGNOFF_ARGS=--record; 
 trial-8-eco-hold,2026-12-26,flow/eco_hold.tcl and finish.tcl of f5530c9 on the release run's eco.odb (456d712; 12 threads),8,ECO third step and finish; sign-off PASS (29 passed); check-rules fails (92 clock shapes); not a clean run,84993,+2.5 at SS (sign-off; +0.6 flow extraction),0.00,+5.3 FF,0,0 router violations; DRC pass,13345,runs/trial-8-signoff.txt
 clock-layers-4,2026-12-26,third attempt's first-phase database (sixth pass's global_route.odb; 8c7083e); runs/clock-layers-4.tcl (3 threads),8,every other net routed around the trunk's wires with guides copied in the database,84993,not timed,not timed,not timed,0,0 router violations in 8701 s; trunk wires kept; project rule check: 22 clock shapes off M5 to M7 on 9 nets (same as the first phase),not measured,runs/clock-layers.rst
 clock-layers-5,2026-12-26,sixth pass's global_route.odb (8c7083e); runs/clock-layers-5.tcl (3 threads),8,trunk routed in 20 groups with windows of each group's own; stopped in group 1 (DRT-0218),84993,not timed,not timed,not timed,0,group 0: 0 router violations in 1128 s; not judged,not measured,runs/clock-layers.rst
+route-9,2026-12-26,c23dd33 (clean checkout; make signoff SIGNOFF_ARGS=--record; release run),8,sign-off PASS (27 passed) and PASS under --release (28 passed); make signoff fails on check-rules (92 clock shapes),84993,+2.5 at SS (sign-off),0.00,+5.3 FF,0,0 router violations; DRC pass,13345,runs/route-9.rst

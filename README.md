@@ -4,48 +4,45 @@ Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator
 
 ![The routed block by unit](doc/images/voxelizer.png)
 
-The routed block of the release run (seventh pass, commit 456d712): the ten SRAM macros, the cells coloured by unit, and the clock nets above the leaf level on M5 to M7. Drawn by flow/readme_picture.py (`make readme-picture`).
+The routed block of the release run (ninth pass, commit c23dd33): the ten SRAM macros, the cells coloured by unit, and the clock nets above the leaf level on M5 to M7. Drawn by flow/readme_picture.py (`make readme-picture`).
 
 ## Targets and measured results
 
-Figures are from the release run (runs/route-7.rst): `make signoff SIGNOFF_ARGS=--record` in one invocation from a clean checkout of commit 456d712, with an empty build folder, in 14,460 s (excerpts in runs/route-7-signoff.txt, runs/route-7-checks.txt and runs/route-7-rules.txt). Figures that rest on the typical-only SRAM models are estimates.
+Figures are from the release run (runs/route-9.rst): `make signoff SIGNOFF_ARGS=--record` in one invocation from a clean checkout of commit c23dd33, with an empty build folder, in 16,747 s (excerpts in runs/route-9-signoff.txt, runs/route-9-checks.txt and runs/route-9-rules.txt). Figures that rest on the typical-only SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | setup met: +2.5 ps at SS, +161.3 at TT, +216.7 at FF; hold +27.2 ps at SS, +22.4 at TT, **-3.1 ps at FF** on five stack-bank write-data pins (9.0 ps in all, estimate), in both modes. With the ECO stage's third step on that database (trial, f5530c9): setup +2.5 ps at SS, hold +5.3 ps at FF, sign-off's slack check passes | release run, sign-off; trial: runs/trial-8-signoff.txt |
+| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | met in both modes: setup +2.5 ps at SS, +161.2 at TT, +216.7 at FF; hold +27.1 ps at SS, +23.5 at TT, +5.3 at FF (paths through the SRAMs are estimates) | release run, sign-off |
 | port skew, clock slew | sign-off's limits | pass; port skew 33.8 ps, clock slew 54.1 ps | release run, sign-off |
 | clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 64.4 ps and 287.8 ps at SS, 48.3 and 221.9 at TT, 43.1 and 189.1 at FF; clk_fabric 28.3 and 256.7 at SS, 29.1 and 219.7 at TT, 30.9 and 203.5 at FF; pass | release run, `make check-clocks` |
 | electrical | Liberty's slew and capacitance limits | pass; no pin over a limit at any corner | release run, sign-off |
 | node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | release run, sign-off (bench) |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
-| size | about 48,000 placed cells, ten SRAM macros | 84,993 cells after scan, 100,297 placed with the tree, repair and hold buffers, ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | release run |
-| outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, frozen cells 51.83% of the core | release run, floorplan check; sign-off's goal on the die area passes |
+| size | about 48,000 placed cells, ten SRAM macros | 84,993 cells after scan, 100,303 placed with the tree, repair and hold buffers, ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | release run |
+| outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, frozen cells 51.8% of the core at the floorplan (52.26% on the final database, after repair resized them) | release run, floorplan check; sign-off's goal on the die area passes |
 | SLVT share | at most 32% of cells | 5.3% | release run, `make check-vt` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; one mutant survives, the scan-enable gate of the descriptor RAM's write enable, which only scan shift can see, and which the scan shift simulation's failure test applies (doc/design_review.rst, Surviving mutants) | release run, sign-off |
 | scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed, no macro access during shift | all 16 shift on the final netlist (11,601 flops), and no macro enable is 1 or unknown during shift | release run, `make scan-sim` |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | release run, `make four-state-sim`, `make four-state-sim-netlist` |
 | static IR drop | 3% per rail with the specification's macro powers | VDD 1.79% (12.5 mV), VSS 2.63% (18.4 mV) | release run, sign-off |
 | power | reported | 124.3 mW from the `+test=workload` activity (estimate) | release run, sign-off |
-| manufacturability rules | zero violations on the routed database | padding (16,647 cells), reserved tracks (0 of 22,566 wire shapes, 0 of 16,612 grid shapes) and routing pass; **92 clock shapes above the leaf level off M5 to M7** (runs/route-7-rules.txt) | release run, `make check-rules` |
+| manufacturability rules | zero violations on the routed database | padding (16,647 cells), reserved tracks (0 of 22,566 wire shapes, 0 of 16,612 grid shapes) and routing pass; **92 clock shapes above the leaf level off M5 to M7** (runs/route-9-rules.txt). An experiment that routes the trunk first brought the class to 22 on an earlier database (runs/clock-layers.rst); the flow does not do so yet | release run, `make check-rules` |
 | abstract | every reserved M6 and M7 track open | pass; the failure test rejects the tool's bloated abstract | release run, `make check-abstract` |
 | DRC, LVS, antennas | as the sign-off command judges | DRC and LVS pass; antennas not applicable, since the kit has no antenna rules | release run, sign-off |
-| congestion | no overflow at global routing | 0 tracks before and after repair; 0 router violations after detailed routing and after the ECO stage routed every wire again | release run |
+| congestion | no overflow at global routing | 0 tracks before and after repair; 0 router violations after detailed routing, after the ECO stage routed every wire again, and after its third step | release run |
 
 ## Status
 
-The block is not signed off: no clean-checkout `make signoff` has passed yet.
+The sign-off command signs the block off: the release run, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit c23dd33, gave `SIGNOFF PASS` in both modes (27 checks passed), and `signoff run signoff/voxelizer.toml --release` on the same build gave `SIGNOFF PASS` (28 passed) under the release bars (runs/route-9.rst). `make signoff` as a whole still fails, on one project check.
 
-- Release run (commit 456d712, runs/route-7.rst): `SIGNOFF FAIL` (25 checks passed; failed: slack, electrical, record), and `make signoff` failed on the sign-off command and on `check-rules`. Setup was met (+2.5 ps at SS) with no pin over its slew limit; electrical, record and the setup part of slack failed only on stale pending rows, since removed. Hold at FF missed by 3.1 ps on five stack-bank write-data pins in both modes.
-- Eighth pass (clean checkout of 7206119, runs/route-8.rst): a stronger hold repair ahead of the ECO stage's full reroute, with placement estimates for the changed nets. It met hold after the reroute (+10.0 ps at FF) but put delay cells that the legalizer moved to the far side of a stack bank; setup at SS fell to -202.8 ps after the reroute and -130.2 ps after the Vt swaps, and the run was stopped in the finish stage. That change is withdrawn.
-- Hold fix now in the flow: the ECO stage's first step is back to the release run's version, and a third step (flow/eco_hold.tcl) puts the smallest delay cell that meets each remaining hold miss beside its pin and routes only the touched nets again. On the release run's database after the second step, at the flow's twelve threads, it added six HB1xp67 cells 3.4 to 3.9 um from their pins and read hold +5.3 ps at FF and setup +0.6 ps at SS on its extraction, with no router violation and no slew miss (runs/trial-8-eco-hold.txt). The sign-off command judged that database (finished by the flow's finish stage in the same scratch folder) `SIGNOFF PASS`, 29 checks passed, with setup +2.5 ps at SS and hold +5.3 ps at FF in both modes (runs/trial-8-signoff.txt). That is a trial on a database built partly in a scratch folder, not a clean-checkout run, so it is not the block's sign-off; the project's rule check on it still fails on clock layers (92 shapes), as in the release run.
-- Open: clock layers, 92 clock shapes off M5 to M7 beyond the 0.5 um pin-access reach. Three attempts are recorded in runs/clock-layers.rst; the third (the trunk routed first, with M2 to M4 obstructed except small windows at its pins) cut them to 46 on its own; its second phase, which routes the signals around the trunk, stopped at the start (the router refused the global routes read back from file) and has not been judged. No new attempt was made after the release run.
-- Open: `make signoff` from a clean checkout with the third ECO step has not been run (about four hours at twelve threads).
+- Closed by the release run: setup and hold in both modes at SS, TT and FF (hold +5.3 ps at FF after the ECO stage's third step put six delay cells at the stack-bank pins that missed by 3.1 ps in the seventh pass, runs/route-7.rst), slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
+- Open: clock layers. The project rule check counts 92 clock shapes above the leaf level off M5 to M7, beyond the 0.5 um pin-access reach, on the release run's final database (runs/route-9-rules.txt), so `make signoff` fails on `check-rules`. Five attempts are recorded in runs/clock-layers.rst. The best, an experiment on the sixth pass's database that routes the trunk alone with M2 to M4 obstructed except windows at its pins and then routes every other net around it, left 22 shapes with no router violation. Each of those lies in or across another trunk net's window. The flow does not yet route the trunk first, and its ECO stage routes every wire again, which would need the same treatment.
 
 Each open item stands in signoff/pending with its figure and cause.
 
 ## Release
 
-Release 1.0 is commit 456d712 (tag `release-1.0`), with the release run above (runs/route-7.rst) behind its figures. It is **not signed off**: the sign-off command's verdict is `SIGNOFF FAIL`, so `signoff run signoff/voxelizer.toml --release` was not run. At that commit signoff/pending listed hold at FF (-3.1 ps, five stack-bank write-data pins; cause: the ECO stage's reroute moves the bank clock wires), clock layers (92 shapes; cause: local nets between adjacent tree cells and M5 track jogs on M4), and `make signoff` (not yet passing). On main the hold row is gone, since the ECO stage's third step mends those pins on the release run's own database (trial above); the other two rows stay. The release run built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF, netlist, SPEF and the constraints of each mode; doc/integration.rst gives its figures.
+Release 1.0 is commit c23dd33 (tag `release-1.0`), with the release run above (runs/route-9.rst) behind its figures. It is signed off by the sign-off command, which gave `SIGNOFF PASS` in the release run and again under `--release`. One project check is not met: the clock-layer rule (92 shapes, cause and attempts above), which stays listed in signoff/pending. The release run built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures. An earlier release candidate, commit 456d712 (runs/route-7.rst), was not signed off, since hold at FF missed by 3.1 ps.
 
 ## Documents
 
