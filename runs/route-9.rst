@@ -68,4 +68,6 @@ Excerpts: runs/route-9-signoff.txt (the sign-off command's lines, the own checks
 
 Own checks: floorplan, clocks (clk_core 64.4 ps skew and 287.8 ps insertion at SS, 48.3 and 221.9 at TT, 43.1 and 189.1 at FF; clk_fabric 28.3 and 256.7, 29.1 and 219.7, 30.9 and 203.5), Vt (SLVT 5.3% of 100,303 cells), scan shift (16 chains, 10 macros held off), four-state on the RTL and on the netlist, abstract, and each failure test pass. The rule check fails on ``clock_layers`` alone, with the release run's 92 clock shapes off M5 to M7 beyond the pin-access reach: the third ECO step touched no clock net. Its attempts are in runs/clock-layers.rst.
 
+The routed layout, drawn from the run's GDS by ``make layout-picture``, is doc/images/route-9-layout.png.
+
 What this run does not show: the SRAM timing views are typical only, so paths through the macros are estimates; the DRC deck ran on 72 of the die's 360 windows, as the sign-off command draws them.

@@ -19,7 +19,7 @@ Figures are from the release run (runs/route-9.rst): `make signoff SIGNOFF_ARGS=
 | node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | release run, sign-off (bench) |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
 | size | about 48,000 placed cells, ten SRAM macros | 84,993 cells after scan, 100,303 placed with the tree, repair and hold buffers, ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | release run |
-| outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, frozen cells 51.8% of the core at the floorplan (52.26% on the final database, after repair resized them) | release run, floorplan check; sign-off's goal on the die area passes |
+| outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, frozen cells 51.8% of the core at the floorplan (52.26% by the floorplan check on the final database) | release run, floorplan check; sign-off's goal on the die area passes |
 | SLVT share | at most 32% of cells | 5.3% | release run, `make check-vt` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; one mutant survives, the scan-enable gate of the descriptor RAM's write enable, which only scan shift can see, and which the scan shift simulation's failure test applies (doc/design_review.rst, Surviving mutants) | release run, sign-off |
 | scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed, no macro access during shift | all 16 shift on the final netlist (11,601 flops), and no macro enable is 1 or unknown during shift | release run, `make scan-sim` |
