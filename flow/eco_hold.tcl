@@ -151,7 +151,12 @@ if {[llength $far]} { error "delay cells legalized more than $max_distance_um um
 set legal_timing [timing_lines]
 global_route -end_incremental -allow_congestion -verbose
 
-# the touched nets lose their wires and are routed again among the others
+# the touched nets lose their wires and are routed again among the others; the clock trunk's wires were
+# routed with pin windows in the first step and must not be routed here
+lassign [clock_nets $block {clk_core clk_fabric}] trunk leaves
+set trunk_touched {}
+foreach net $trunk { if {[$net getName] in $touched} { lappend trunk_touched [$net getName] } }
+if {[llength $trunk_touched]} { error "the delay cells touch clock trunk nets: $trunk_touched" }
 set destroyed 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]

@@ -14,15 +14,18 @@ global_route: cts
 	@$(STAGE) global_route $(FLOW_BUILD)/global_route.odb "$(FLOW_BUILD)/cts.stamp flow/global_route.tcl flow/route_checks.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/global_route.tcl
 
+# the trunk first, group by group, then every other net, each routing call in a session of its own
+TRUNK_ROUTE := flow/trunk_route.tcl flow/route_session.tcl flow/check/rules.tcl
+
 detail_route: global_route
-	@$(STAGE) detail_route $(FLOW_BUILD)/detail_route.odb "$(FLOW_BUILD)/global_route.stamp flow/detail_route.tcl flow/route_checks.tcl $(BACKEND)" \
+	@$(STAGE) detail_route $(FLOW_BUILD)/detail_route.odb "$(FLOW_BUILD)/global_route.stamp flow/detail_route.tcl flow/route_checks.tcl $(TRUNK_ROUTE) $(BACKEND)" \
 	  $(OPENROAD) flow/detail_route.tcl
 
 route: detail_route
 
 # the ECO stage's first step repairs with new cells and routes every wire again; its second makes Vt swaps
 eco_route: detail_route
-	@$(STAGE) eco_route $(FLOW_BUILD)/eco_route.odb "$(FLOW_BUILD)/detail_route.stamp flow/eco_route.tcl flow/route_checks.tcl $(BACKEND)" \
+	@$(STAGE) eco_route $(FLOW_BUILD)/eco_route.odb "$(FLOW_BUILD)/detail_route.stamp flow/eco_route.tcl flow/eco_repair.tcl flow/route_checks.tcl $(TRUNK_ROUTE) $(BACKEND)" \
 	  $(OPENROAD) flow/eco_route.tcl
 
 eco: eco_route

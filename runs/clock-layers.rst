@@ -1,6 +1,6 @@
-=========================================
-Clock layers, second to fifth attempts
-=========================================
+==========================================
+Clock layers, second to seventh attempts
+==========================================
 
 The rule is that every clock net above the leaf level routes on M5 to M7. The fourth and fifth routed passes left 92 and 124 clock shapes off those layers, beyond the project rule check's pin-access reach of 0.5 um from a cell of the same net. The first attempt, three sites of placement padding beside each tree cell (fifth pass), did not reduce them. The second attempt asks whether the shapes come from competition with the signal wires: the clock nets of the sixth pass's globally routed database (commit 8c7083e) were routed alone, with every other net held back as special and its guides cleared, by the script runs/clock-layers-2.tcl at three threads.
 
@@ -70,3 +70,20 @@ The script runs/clock-layers-5.tcl routes the trunk alone in groups, with only t
 The run was stopped there, and nothing of it is judged. The router reads guides correctly on its first call in a session (group 0 here, the fourth attempt's second phase) and refused them on the second call in the same session both here and in the third attempt's second phase, so the likely cause is the second call rather than the guides. Not confirmed. The root nets of the tree reach most of the die, so a 2 um separation yields 20 groups, and at about 19 minutes a group at three threads the attempt would take hours.
 
 The class stays open in signoff/pending with the fourth attempt's figure: 22 shapes on nine nets, all in or across a window of another net, on the sixth pass's database. The flow itself is unchanged, and its release run still gives 92 (the flow routes every net at once and its ECO stage routes every wire again). What the record supports for the next change to the flow is: the detailed-routing stage routes the trunk first with the windows and then every other net in a fresh session, the ECO stage's full reroute keeps the trunk's wires, and the windows become each net's own through a few groups by a closer separation, each group in its own session.
+
+Sixth attempt: the second call in one session
+==============================================
+
+The fifth attempt left open whether the router refused the copied guides because it was called a second time in one session. The script runs/clock-layers-6.tcl answers it on the release run's globally routed database (ninth pass, commit c23dd33) with the two smallest groups that the flow's grouping (flow/trunk_route.tcl) makes there: ``u_egress.g_info[10].info_clk`` alone, then ``u_egress.g_info[9].info_clk`` and ``u_egress.g_info[7].info_clk``. Both calls run in one session, each with M2 to M4 obstructed over the die except the group's own 0.25 um pin windows, and every net outside the group held as a special net without guides, as in the fifth attempt. The same two groups were then routed by the flow's session script (flow/route_session.tcl), one session each, the second reading the first one's database. Four threads:
+
+::
+
+    one session, call 1 (1 net)            routed in 29 s, 0 violations
+    one session, call 2 (2 nets)           stopped after 4 s: DRT-0218 on u_egress.g_info[7].info_clk,
+                                           after DRT-0215 (pin not covered by guide) on its buffer's input
+    own session, group of 1 net            routed in 25 s, 0 violations
+    own session, group of 2 nets           guides accepted, no DRT-0218; 3 violations after 443 s
+
+So the cause is confirmed: the same guides, copied the same way, are refused on a second call in one session and accepted in a session of its own. The flow therefore runs every routing call in a session of its own.
+
+The three violations of the last session were shorts on M2 to M4 between the obstructions and the wire that the first session had routed: the obstructions covered the whole die outside the second group's windows, so they stood over the first net's via stack. The session script now obstructs only over the routed nets' global routes, grown by one gcell, and cuts a hole around every wire already in place on M2 to M4. Holes grown by 50 nm left 9 spacing violations against the obstructions (the kit asks 72 nm between a wide shape and a wire on those layers); grown by 100 nm, the second group routed in 28 s with no violation. A hole of 100 nm leaves no room for another wire beside the one in place (24 nm of spacing, 24 nm of width and 72 nm to the obstruction need 120 nm).

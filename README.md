@@ -33,16 +33,23 @@ Figures are from the release run (runs/route-9.rst): `make signoff SIGNOFF_ARGS=
 
 ## Status
 
-The sign-off command signs the block off: the release run, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit c23dd33, gave `SIGNOFF PASS` in both modes (27 checks passed), and `signoff run signoff/voxelizer.toml --release` on the same build gave `SIGNOFF PASS` (28 passed) under the release bars (runs/route-9.rst). `make signoff` as a whole still fails, on one project check.
+The block is not signed off. By the specification it is signed off only when one `make signoff` run from a clean checkout passes as a whole: the sign-off command at every level and every project check. The release run, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit c23dd33, gave `SIGNOFF PASS` from the sign-off command in both modes (27 checks passed), and `signoff run signoff/voxelizer.toml --release` on the same build gave `SIGNOFF PASS` (28 passed) under the release bars (runs/route-9.rst); but `make signoff` failed as a whole, on the project rule check's clock-layer item.
 
 - Closed by the release run: setup and hold in both modes at SS, TT and FF (hold +5.3 ps at FF after the ECO stage's third step put six delay cells at the stack-bank pins that missed by 3.1 ps in the seventh pass, runs/route-7.rst), slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
-- Open: clock layers. The project rule check counts 92 clock shapes above the leaf level off M5 to M7, beyond the 0.5 um pin-access reach, on the release run's final database (runs/route-9-rules.txt), so `make signoff` fails on `check-rules`. Five attempts are recorded in runs/clock-layers.rst. The best, an experiment on the sixth pass's database that routes the trunk alone with M2 to M4 obstructed except windows at its pins and then routes every other net around it, left 22 shapes with no router violation. Each of those lies in or across another trunk net's window. The flow does not yet route the trunk first, and its ECO stage routes every wire again, which would need the same treatment.
+- Open: clock layers. The project rule check counts 92 clock shapes above the leaf level off M5 to M7, beyond the 0.5 um pin-access reach, on the release run's final database (runs/route-9-rules.txt), so `make signoff` fails on `check-rules`. The flow has changed since that run: the detailed-routing stage now routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in a session of its own with M2 to M4 obstructed except its own pin windows, and then every other net around the trunk; the ECO stage keeps the trunk's wires, routes again only the trunk nets that its repairs touch, and ends with a step that rips up and routes alone any trunk net that the rule check still finds off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). No clean-checkout run of the changed flow has been made yet; its trial figures are in runs/trial-10-trunk.rst.
 
 Each open item stands in signoff/pending with its figure and cause.
 
-## Release
+## Releases
 
-Release 1.0 is commit c23dd33 (tag `release-1.0`), with the release run above (runs/route-9.rst) behind its figures. It is signed off by the sign-off command, which gave `SIGNOFF PASS` in the release run and again under `--release`. One project check is not met: the clock-layer rule (92 shapes, cause and attempts above), which stays listed in signoff/pending. The release run built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures. An earlier release candidate, commit 456d712 (runs/route-7.rst), was not signed off, since hold at FF missed by 3.1 ps.
+Each release is named by its commit. Figures in this README are from the release run of release 1.0 until a later release replaces it.
+
+| release | commit | run | verdict | open |
+|---|---|---|---|---|
+| 1.0 | c23dd33 | runs/route-9.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 16,747 s; `signoff run --release` on the same build | sign-off command `SIGNOFF PASS` in both modes and under `--release`; `make signoff` failed as a whole on `check-rules` | clock layers (92 shapes), so not signed off by the specification's rule |
+| candidate, not released | 456d712 | runs/route-7.rst: clean-checkout `make signoff` | `SIGNOFF FAIL`: hold at FF -3.1 ps at five stack-bank pins (the electrical and record items failed only on pending rows that nothing failed under any more); `check-rules` failed (92 shapes) | replaced by 1.0 |
+
+The release run of 1.0 built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures.
 
 ## Documents
 
