@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the statement of work, by working concrete cases through it. Each finding below has a failing case. The plan already carries each fix, and the last column names the bench run, check or flow run that covers it. Findings 12 and 13 come from a second reading of the plan, and findings 17 to 21 from the fourth routed pass's sign-off and project checks.
+The plan was reviewed before design work against the statement of work, by working concrete cases through it. Each finding below has a failing case. The plan already carries each fix, and the last column names the bench run, check or flow run that covers it. Findings 12 and 13 come from a second reading of the plan, findings 17 to 21 from the fourth routed pass's sign-off and project checks, and finding 22 from the release run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,11 @@ The plan was reviewed before design work against the statement of work, by worki
      - medium
      - The estimates take values measured on the extraction of a routed pass, and setup is repaired at global route with a margin for what remains.
      - runs/rc-measure.txt; the fifth pass's stage reports against its extraction
+   * - 22
+     - The clock nets above the leaf level were routed together with every other net, and the router left shapes on M2 to M4 beyond the 0.5 um pin-access reach: local nets between tree cells one or two um apart, joined on M2 and M3, and M5 track changes through short M4 jogs. The project rule check counted 92 on the release run of release 1.0, so ``make signoff`` failed as a whole. Routed alone with M2 to M4 obstructed except windows at every trunk pin, the trunk still left 22, each in or across a window opened for another trunk net.
+     - medium
+     - The detailed-routing stage routes the trunk first, in groups whose pin windows and global routes do not meet, each group alone in a session of its own with only its own windows open in M2 to M4, then every other net around it. The ECO stage keeps the trunk's wires, routes a touched trunk net again the same way, and ends by routing alone any trunk net still off M5 to M7 (doc/plan.rst, Clock trees).
+     - the project rule check's clock-layer item on trial 10 (runs/trial-10-trunk.rst): 0 shapes on the trunk routed alone; the clean-checkout run of the changed flow has not been made
 
 Surviving mutants
 =================

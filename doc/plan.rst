@@ -210,7 +210,7 @@ Signals route on M2 to M7 and the clock trees' upper nets on M5 to M7. Every fif
 
 Sign-off's IR analysis takes each macro's power from Liberty and the workload's activity and adds the power given for it in the sign-off configuration (3 mW for each 128x64 register file and 256x32 RAM, 6 mW for each 64x256 RAM). A register file is thus analysed at 9.05 mW, a 256x32 RAM at 6.09 and a 64x256 RAM at 9.1, more than the requirement's figures for analysis alone. The grid is designed against the larger figures, so meeting 3% there meets it for the requirement's figures too.
 
-Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. In the fourth pass 92 shapes fell beyond it, and 124 in the fifth, in which the tree cells had three sites of placement padding on each side to give the router room at their pins. Some are not pin access at all: the router left M5 for runs of up to 4 um on M4 where the global route had M6. The padding was taken out again. In a second attempt the clock nets of the sixth pass were routed alone, every other net held back, and 138 shapes still fell beyond the reach, against 134 with every net routed (runs/clock-layers.rst): the misses are not congestion but local nets between tree cells one or two um apart, which the router joins on M2 and M3, and M5 track changes through short M4 jogs. In a third attempt the trunk was routed alone with M2 to M4 obstructed except windows of 0.25 um around its pins, and 46 shapes remained, between tree cells whose windows touch; routing the signals around that trunk has not yet run (runs/clock-layers.rst). The rule stays open until a routed pass carries such a pre-route of the trunk.
+Clock nets above the leaf level route on M5 to M7 from the floorplan on: the floorplan, global routing and detailed routing all set clock layers M5 to M7, and the router reaches the tree cells' M1 pins through via stacks and short patches on M2 to M4. The project's rule check counts a shape below M5 as pin access when it lies within 0.5 um of a cell or port of the same net. That is the reach of a via stack and its landing patches from a pin inside the cell, with the enclosure of the cuts, and no further, so that a detour of the net on M2 to M4 counts as a violation. Routed with every other net at once, the trunk left 92 such shapes in the fourth pass and in the release run of release 1.0, and 124 in the fifth, in which the tree cells had three sites of placement padding on each side (taken out again). They are not congestion: routed alone, the trunk still left 138 (runs/clock-layers.rst). They are local nets between tree cells one or two um apart, which the router joins on M2 and M3, and M5 track changes through short M4 jogs. The detailed-routing stage therefore routes the trunk first, with windows at its pins (Clock trees).
 
 Wire parasitics are estimated in placement, the clock-tree stage and global routing from values measured on the extraction of a routed pass (runs/rc-measure.txt). Fitted per layer over 96,940 routed nets, the extraction's resistance and capacitance per micron came close to the platform's values. The estimate was optimistic because of detours and vias: extraction gave 1.079 times the placement estimate's wire capacitance on nets above 5 fF, and 0.0338 kohm per micron of half perimeter, vias included, on nets above 50 um, against 0.0323 in the platform's estimate. The signal estimate uses those two figures, and each layer takes its measured values for global-route parasitics.
 
@@ -227,9 +227,11 @@ The scan chains are stitched by location after global placement and reordered on
 
 The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address, data and write enable were selected combinationally from the ingress beat decode, so its pins were the worst case: in the first routing pass they ended at -625.7 ps at SS after global routing and -1,057.7 ps at sign-off (runs/route-1.rst). The queue therefore registers the macro's write port. A write reaches the macro one cycle after ingress decodes it, and a pending write holds the port for that cycle, so a read never overtakes a committed word.
 
+The trunk is routed before every other net (flow/trunk_route.tcl), since routed with them it leaves shapes off M5 to M7 (Routing and power). Each trunk net has a window of 0.25 um around each of its pins. Two nets conflict when a window of one overlaps a global-route box of the other on any layer, or a window of the other, and a greedy colouring of the conflicts splits the trunk into groups (12 groups of 1 to 86 nets for the 237 trunk nets of the release run's global routes). Each group is routed alone, in an OpenROAD session of its own (flow/route_session.tcl), with every net that has no wire yet held back, and M2 to M4 obstructed over the group's global routes, grown by one gcell, except at the group's own windows and around the wires already in place. So a net can drop below M5 only at its own pins, and never into a neighbour's window, which is where every shape of the earlier whole-trunk attempt lay. A hole around a wire in place is grown by 100 nm, and by 90 nm more along the layer's direction for the router's patches: the kit asks 72 nm between a wide shape, as an obstruction is, and a wire on M2 to M4, and no other wire fits in such a hole. Every other net is then routed around the trunk's wires in a fresh session. Each routing call has a session of its own because the router refuses copied global routes on a second call in one session (DRT-0218, runs/clock-layers.rst, sixth attempt). The ECO stage keeps the trunk's wires, routes again with its own windows any trunk net whose pins its repairs changed, and ends with a step that rips up any trunk net that the rule check still finds off M5 to M7 and routes it alone among every other wire, with only its own windows open, before the stage's timing steps (Closing on the routed database). The third ECO step fails if it would touch a trunk net.
+
 Closing on the routed database
 ------------------------------
 
-The ECO stage finishes on the routed database in three steps. The first (flow/eco_route.tcl) reads the detailed-routing stage's extraction, gives any group of registers whose clock pin has more than 55 ps of slew at TT a leaf buffer of its own, repairs slew and capacitance with 15% and 10% margins, setup with 15 ps and hold with 20 ps, legalizes the new and resized cells alone, and routes every signal and clock wire again from the global routes, since an incremental detailed route of 113 changed cells among the old wires stopped at 70 violations in the fourth pass (runs/route-4.rst). The reroute moves the stack banks' clock and write-data wires: in the seventh pass it took 23 ps of hold there and left five write-data pins up to 3.1 ps short at FF (runs/route-7.rst). The second step (flow/eco.tcl) recovers setup by Vt swaps alone, chosen on the first step's extraction; the kit's flavours share footprints and pin shapes, so a swap needs no new routing. The third (flow/eco_hold.tcl) mends the hold that the reroute took: each endpoint under 5 ps of hold gets the smallest HB delay cell that meets it, placed at the endpoint's pin and legalized within 200 sites and 20 rows; the step fails if a cell lands more than 10 um from its pin, takes a cell out again if it would leave its endpoint under 10 ps of setup, and routes only the touched nets again. In the release run it added six HB1xp67 cells 3.4 to 3.9 um from their pins, and hold at FF went from -3.2 to +5.3 ps with setup unchanged (runs/route-9.rst).
+The ECO stage finishes on the routed database in three steps. The first (flow/eco_route.tcl) reads the detailed-routing stage's extraction, gives any group of registers whose clock pin has more than 55 ps of slew at TT a leaf buffer of its own, repairs slew and capacitance with 15% and 10% margins, setup with 15 ps and hold with 20 ps, legalizes the new and resized cells alone, and routes every signal and leaf clock wire again from the global routes, since an incremental detailed route of 113 changed cells among the old wires stopped at 70 violations in the fourth pass (runs/route-4.rst). The repairs run in a session of their own (flow/eco_repair.tcl). The trunk keeps its wires unless the repairs changed a net's pins, in which case that net is routed again first with its own windows, as in the detailed-routing stage; a last step routes alone any trunk net that the rule check still finds off M5 to M7 (Clock trees). The reroute moves the stack banks' clock and write-data wires: in the seventh pass it took 23 ps of hold there and left five write-data pins up to 3.1 ps short at FF (runs/route-7.rst). The second step (flow/eco.tcl) recovers setup by Vt swaps alone, chosen on the first step's extraction; the kit's flavours share footprints and pin shapes, so a swap needs no new routing. The third (flow/eco_hold.tcl) mends the hold that the reroute took: each endpoint under 5 ps of hold gets the smallest HB delay cell that meets it, placed at the endpoint's pin and legalized within 200 sites and 20 rows; the step fails if a cell lands more than 10 um from its pin, takes a cell out again if it would leave its endpoint under 10 ps of setup, and routes only the touched nets again. In the release run it added six HB1xp67 cells 3.4 to 3.9 um from their pins, and hold at FF went from -3.2 to +5.3 ps with setup unchanged (runs/route-9.rst).
 
 Two stronger hold repairs in the first step were tried and failed, both for want of knowing where the legalizer puts a delay cell. With 10 ps at the registers and 30 ps more at the macros, timed by wire load model as before, hold held after the reroute but 30 pins broke the slew limit, where delay cells drove 40 um wires (runs/trial-7-eco-hold.txt). With placement estimates for the changed nets as well, repair chose a few slow HB4xp67 cells, and some that it put at a crowded bank pin were legalized on the bank's far side: one drove 31.1 fF where the estimate saw about 5, and setup at SS fell to -202.8 ps after the reroute (runs/route-8.rst).

@@ -48,7 +48,7 @@ if {[llength $names]} {
     }
   }
   set windows {}
-  dict for {name net} $routed { lappend windows {*}[pin_windows $net [expr {int($trunk_window_um * $dbu)}]] }
+  dict for {name net} $routed { lappend windows {*}[terminal_boxes $net [expr {int($trunk_window_um * $dbu)}]] }
   set obstructions {}
   set mend [expr {[info exists ::env(ROUTE_MEND)] && $::env(ROUTE_MEND)}]
   foreach rect [trunk_obstructions $block [dict values $routed] $windows $mend] {

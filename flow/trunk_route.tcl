@@ -10,20 +10,6 @@
 set trunk_window_um 0.25
 set trunk_obstructed {M2 M3 M4}
 
-# pin boxes of a net grown by the window, in database units
-proc pin_windows {net grow} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-  }
-  return $boxes
-}
-
 # groups of trunk nets in which no net's window meets another net's window or global route. Two nets conflict
 # when a window of one overlaps a guide box of the other on any layer (a route on M5 that passes over a
 # window can jog down into it) or a window of the other. Greedy colouring, most conflicts first, names sorted
@@ -44,7 +30,7 @@ proc trunk_groups {block nets grow} {
       set box [$guide getBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set own [pin_windows $net $grow]
+    set own [terminal_boxes $net $grow]
     dict set windows $name $own
     foreach box [concat $boxes $own] {
       lassign $box bx1 by1 bx2 by2

@@ -58,7 +58,7 @@ foreach list $::env(ROUTE_GROUPS) {
     }
   }
   set windows {}
-  dict for {name net} $routed { lappend windows {*}[pin_windows $net [expr {int($trunk_window_um * $dbu)}]] }
+  dict for {name net} $routed { lappend windows {*}[terminal_boxes $net [expr {int($trunk_window_um * $dbu)}]] }
   set obstructions {}
   foreach name $trunk_obstructed {
     foreach rect [whole_die_outside [$block getDieArea] $windows] {
