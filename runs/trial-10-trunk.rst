@@ -21,6 +21,47 @@ The stage plans the groups on the globally routed database: two trunk nets confl
     PASS clock_layers: 237 nets above the leaf level, 0 without wire, 12270 shapes, 0 off M5 to M7,
          7786 more below M5 within 0.500 um of a pin's cell
 
+Every other net was then routed around the trunk in a fresh session: 94,558 nets, 0 router violations after 2,297 s (the release run's stage routed every net in 2,975 s, of which about 2,800 s in the router). The project rule check then found 3 clock shapes off M5 to M7, all on one net: the session had rerouted a short stretch of ``clknet_6_29__leaf_clk_core_regs`` while repairing its neighbours, with an M4 jog of 0.17 um between two VIA45 cuts at (98.2, 95.8). The router keeps a wire in place only as long as no violation involves it; the ECO stage's last step is there for such a net. Extracted timing after the stage: setup -12.1 ps at SS (-29.0 in the release run), +161.5 at TT, +216.9 at FF; hold +18.7, +9.1 and +3.7 ps, which the ECO stage repairs as before.
+
+::
+
+    reports/detail_route.txt
+      trunk time: 4228 s, router violations over the groups: 0
+      project rule check on the trunk alone: 0 clock shapes off M5 to M7 on 0 nets
+      router violations: 0 (detail_route_drc.rpt)
+      detailed route time: 6564 s, of which 2297 s for the other nets
+      project rule check: 3 clock shapes off M5 to M7 on 1 nets (clknet_6_29__leaf_clk_core_regs)
+      wire shapes on M6 and M7: 19203, on a reserved track: 0
+      corner   setup_wns_ps setup_tns_ns   hold_wns_ps hold_tns_ps
+      SS              -12.1        -0.03          18.7         0.0
+      TT              161.5         0.00           9.1         0.0
+      FF              216.9         0.00           3.7         0.0
+
+The stage did not end by itself in this trial. The session that routed every other net wrote its database and then stopped on a Tcl error, because its script file had been replaced in the trial's folder while the session was still reading it (OpenROAD reads a script as it runs it); the new file differed only in taking the pin windows from an existing procedure. The stage's last part (reading the routed database, the rule checks, extraction and the report) was then run on that database by a copy of the stage script without the routing calls, in 329 s, with the calls' figures taken from their logs. The stage's own time in a run that ends by itself is therefore about 6,900 s, against 2,975 s in the release run: the trunk's groups add about 70 minutes.
+
 Every group takes five to seven minutes whatever its size: the router's first two iterations visit every part of the die where a wire is in place, and from the second group on the trunk's earlier wires reach across the die. Clearing the guides of the wires in place did not shorten a trial session (group 11 again, three threads, the first iteration no faster); holding them as special nets made the router ignore their wires altogether (its fixed-shape counts did not change), so that is not safe without obstructions in their place. The trunk's 69 minutes are therefore the added time of the stage, over the hour that the change was meant to take.
 
 The first run of this trial was stopped in group 1: the router reported 41 spacing violations between the second group's obstructions and patches of the first group's wires (min-area rectangles that the database's path iterator does not return). Holes are now grown 90 nm further along the layer's direction, where the patches lie.
+
+ECO stage, first step
+=====================
+
+The repairs ran in their own session (flow/eco_repair.tcl, 460 s) and, as in the release run, added or resized 6,905 cells and gave no register a new leaf buffer; no trunk net's pins changed, so every trunk wire stayed in place and 87,804 other nets lost their wires. Every other net was routed around the trunk in a fresh session, and the last step then routed alone the trunk nets that the project rule check still found off M5 to M7 (reports/eco_route.txt):
+
+::
+
+    every other net around the trunk: 2335 s, router violations 0 (eco_route_drc.rpt)
+    project rule check after the route: 5 clock shapes off M5 to M7 on 2 nets
+      (clknet_6_29__leaf_clk_core_regs, u_job_setup.g_result\[23\].result_clk)
+    nets ripped up and routed alone (1053 s):
+    2 trunk nets, 0 pairs whose windows or global routes meet, 1 groups
+    group 0: 2 nets, 1029 s, router violations 0
+    project rule check at the end of the step: 0 clock shapes off M5 to M7 on 0 nets ()
+    wire shapes on M6 and M7: 21228, on a reserved track: 0
+    corner   setup_wns_ps setup_tns_ns   hold_wns_ps hold_tns_ps
+    SS              -10.5        -0.03          26.9         0.0
+    TT              162.7         0.00          19.6         0.0
+    FF              218.0         0.00          -6.0       -16.6
+    run time 4294 s
+
+The first of the two nets carried the jog that the detailed-routing stage had left; the second, ``u_job_setup.g_result[23].result_clk``, had a 1.9 um run on M4 that the second session's router made while repairing around it. The mend session's first iteration reported 176 violations, which the router cleared by its fourth. The step took 4,295 s against 3,902 s in the release run. Setup at SS is 6.4 ps worse than the release run's after this step (-4.1 there) and hold at FF 2.8 ps worse (-3.2 there); the second and third steps repair both.
