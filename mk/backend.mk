@@ -66,13 +66,16 @@ check-abstract: views-layout
 	python3 flow/check/abstract_tracks.py $(ABSTRACT_LEF) $(TECH_LEF) $(TRACKS_DEF)
 
 # the tool's bloated abstract and the flow's abstract without its design-rule width must both fail on
-# covered tracks of each layer; the second holds the tracks to the wide spacing of the cover
+# covered tracks of each layer; the second holds the tracks to the wide spacing of the cover. The faulty
+# copies stand in a folder of their own: KLayout's DEF reader in the finish stage reads every LEF beside
+# final.def, and stopped on a second voxelizer macro when a copy lay in the build folder (trial 10)
 check-abstract-selftest: views-layout
-	CHECK_DB=$(ROUTED_DB) BAD_LEF=$(FLOW_BUILD)/abstract_bloated.lef $(CHECK_OPENROAD) flow/check/bad_abstract.tcl
-	sed 's/ DESIGNRULEWIDTH [0-9.]* ;/ ;/' $(ABSTRACT_LEF) > $(FLOW_BUILD)/abstract_wide.lef
+	@mkdir -p $(FLOW_BUILD)/selftest
+	CHECK_DB=$(ROUTED_DB) BAD_LEF=$(FLOW_BUILD)/selftest/abstract_bloated.lef $(CHECK_OPENROAD) flow/check/bad_abstract.tcl
+	sed 's/ DESIGNRULEWIDTH [0-9.]* ;/ ;/' $(ABSTRACT_LEF) > $(FLOW_BUILD)/selftest/abstract_wide.lef
 	@for bad in bloated wide; do \
 	  report=$(FLOW_BUILD)/reports/abstract_$${bad}_check.txt; \
-	  if python3 flow/check/abstract_tracks.py $(FLOW_BUILD)/abstract_$$bad.lef $(TECH_LEF) $(TRACKS_DEF) > $$report; then \
+	  if python3 flow/check/abstract_tracks.py $(FLOW_BUILD)/selftest/abstract_$$bad.lef $(TECH_LEF) $(TRACKS_DEF) > $$report; then \
 	    cat $$report; echo "abstract check passed the $$bad abstract"; exit 1; \
 	  fi; \
 	  for layer in M6 M7; do \

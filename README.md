@@ -26,7 +26,7 @@ Figures are from the release run (runs/route-9.rst): `make signoff SIGNOFF_ARGS=
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | release run, `make four-state-sim`, `make four-state-sim-netlist` |
 | static IR drop | 3% per rail with the specification's macro powers | VDD 1.79% (12.5 mV), VSS 2.63% (18.4 mV) | release run, sign-off |
 | power | reported | 124.3 mW from the `+test=workload` activity (estimate) | release run, sign-off |
-| manufacturability rules | zero violations on the routed database | padding (16,647 cells), reserved tracks (0 of 22,566 wire shapes, 0 of 16,612 grid shapes) and routing pass; **92 clock shapes above the leaf level off M5 to M7** (runs/route-9-rules.txt). An experiment that routes the trunk first brought the class to 22 on an earlier database (runs/clock-layers.rst); the flow does not do so yet | release run, `make check-rules` |
+| manufacturability rules | zero violations on the routed database | padding (16,647 cells), reserved tracks (0 of 22,566 wire shapes, 0 of 16,612 grid shapes) and routing pass; **92 clock shapes above the leaf level off M5 to M7** (runs/route-9-rules.txt). The flow now routes the trunk first; its trial on the release run's databases ends the ECO stage's first step with 0 (runs/trial-10-trunk.rst, not a clean-checkout run) | release run, `make check-rules`; trial 10 |
 | abstract | every reserved M6 and M7 track open | pass; the failure test rejects the tool's bloated abstract | release run, `make check-abstract` |
 | DRC, LVS, antennas | as the sign-off command judges | DRC and LVS pass; antennas not applicable, since the kit has no antenna rules | release run, sign-off |
 | congestion | no overflow at global routing | 0 tracks before and after repair; 0 router violations after detailed routing, after the ECO stage routed every wire again, and after its third step | release run |
