@@ -65,3 +65,49 @@ The repairs ran in their own session (flow/eco_repair.tcl, 460 s) and, as in the
     run time 4294 s
 
 The first of the two nets carried the jog that the detailed-routing stage had left; the second, ``u_job_setup.g_result[23].result_clk``, had a 1.9 um run on M4 that the second session's router made while repairing around it. The mend session's first iteration reported 176 violations, which the router cleared by its fourth. The step took 4,295 s against 3,902 s in the release run. Setup at SS is 6.4 ps worse than the release run's after this step (-4.1 there) and hold at FF 2.8 ps worse (-3.2 there); the second and third steps repair both.
+
+ECO stage, second and third steps
+=================================
+
+The second step (Vt swaps, flow/eco.tcl) swapped 9 cells and brought setup at SS to +1.4 ps (+0.6 in the release run); the first step's wires stand. The third (flow/eco_hold.tcl) put eight HB1xp67 delay cells 2.4 to 3.9 um from their pins, six of them at stack-bank write-data pins as in the release run, one at a job-table pin and one at bank 0, and routed only the touched nets, with 0 router violations; none of them is a trunk net, which the step now checks. The trunk's wires are those of the first step to the end: no trunk shape below M5 away from the pins in either step's report.
+
+::
+
+    reports/eco.txt, reports/eco_hold.txt       setup_wns_ps  hold_wns_ps
+      after the first step, extracted   SS       -10.5          26.9
+                                        FF       218.0          -6.0
+      after the Vt swaps                SS         1.4          26.9
+      after the delay cells             SS         1.4          26.9
+                                        TT       162.7          24.0
+                                        FF       218.0           6.0
+      pins over their slew limit at some corner, extracted: 1
+
+The one pin over its limit is ``u_traversal._113535_/A`` at SS, 324.1 ps against 320: the inverted output of the scan flop ``u_traversal.stage_key[0][140]`` drives an inverter 101 um away on the same row, 22.6 fF of wire, and the changed routes put it 4.1 ps over where the release run's routes had left it under. No step of the ECO stage repairs slew on the extracted wires after the first step's reroute; the first step repairs it on estimates with a 15% margin. This is open: the sign-off command's electrical item judges it (below).
+
+Finish stage
+============
+
+The finish stage stopped the first time in this trial: KLayout's DEF reader, which writes the GDS, reads every LEF file beside final.def, and the trial's folder, copied from the release run after its checks, held the abstract failure test's faulty copies (abstract_bloated.lef, abstract_wide.lef), so it met a second ``voxelizer`` macro. A clean-checkout run writes those copies only after the finish stage, but a rerun of the stage after the checks would stop the same way, so the failure test now writes them to build/flow/selftest. The copies were moved out and the stage ran again.
+
+Project checks on the final database
+====================================
+
+``make check-rules`` on the trial's final.odb passes every item (runs/trial-10-rules.txt), the first routed database of the project to do so:
+
+::
+
+    PASS clock_layers: 237 nets above the leaf level, 0 without wire, 12256 shapes, 0 off M5 to M7,
+         7785 more below M5 within 0.500 um of a pin's cell
+    PASS padding: 16647 padded cells, 0 sides with another cell closer than one site (0.054 um)
+    PASS routed: 101599 signal and clock nets carry wires, 0 with two or more pins carry none
+    PASS reserved_tracks: 21237 signal and clock shapes on M6 and M7 examined, 0 on or within spacing of a reserved track
+    PASS reserved_tracks_power: 16612 grid shapes on M6 and M7 examined, 0 on or within spacing of a reserved track
+
+Its failure test (``make check-rules-selftest``) still rejects each planted offender under its own rule, the clock net's M3 wire among them. ``make check-clocks`` passes at every corner:
+
+::
+
+    insertion / skew (ps)     SS             TT             FF
+    clk_core               285.9 / 64.0   219.9 / 46.8   189.9 / 43.6
+    clk_fabric             260.5 / 26.5   223.0 / 27.5   206.8 / 29.6
+    release run            287.8 / 64.4 and 256.7 / 28.3 at SS
