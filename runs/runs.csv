@@ -42,3 +42,4 @@ trial-8-eco-hold,2026-12-26,flow/eco_hold.tcl and finish.tcl of f5530c9 on the r
 clock-layers-4,2026-12-26,third attempt's first-phase database (sixth pass's global_route.odb; 8c7083e); runs/clock-layers-4.tcl (3 threads),8,every other net routed around the trunk's wires with guides copied in the database,84993,not timed,not timed,not timed,0,0 router violations in 8701 s; trunk wires kept; project rule check: 22 clock shapes off M5 to M7 on 9 nets (same as the first phase),not measured,runs/clock-layers.rst
 clock-layers-5,2026-12-26,sixth pass's global_route.odb (8c7083e); runs/clock-layers-5.tcl (3 threads),8,trunk routed in 20 groups with windows of each group's own; stopped in group 1 (DRT-0218),84993,not timed,not timed,not timed,0,group 0: 0 router violations in 1128 s; not judged,not measured,runs/clock-layers.rst
 route-9,2026-12-26,c23dd33 (clean checkout; make signoff SIGNOFF_ARGS=--record; release run),8,sign-off PASS (27 passed) and PASS under --release (28 passed); make signoff fails on check-rules (92 clock shapes),84993,+2.5 at SS (sign-off),0.00,+5.3 FF,0,0 router violations; DRC pass,13345,runs/route-9.rst
+trial-10-trunk,2026-12-26,"flow of 03370ea (trunk routed first, by groups) from detailed routing on, on the release run's databases (c23dd33; 12 threads)",8,"sign-off FAIL on electrical alone (one pin 4.1 ps over the slew limit at SS, 27 passed); check-rules passes (0 clock shapes off M5 to M7); not a clean run",84993,+3.2 (sign-off),0.00,+6.0 (sign-off),0,0 router violations in every session; DRC pass,13345,runs/trial-10-trunk.rst

@@ -111,3 +111,26 @@ Its failure test (``make check-rules-selftest``) still rejects each planted offe
     clk_core               285.9 / 64.0   219.9 / 46.8   189.9 / 43.6
     clk_fabric             260.5 / 26.5   223.0 / 27.5   206.8 / 29.6
     release run            287.8 / 64.4 and 256.7 / 28.3 at SS
+
+Sign-off command
+================
+
+``signoff run signoff/voxelizer.toml -D flow=build/flow --out <own folder>`` on the trial's build, started after the views (logs kept outside the repository):
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 638 s
+            fail slew/func/SS: 1 pins over; worst u_traversal._113535_/A 0.324 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_traversal._113535_/A 0.324 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 643 s
+    PASS  drc          3 of 3 items passed, 906 s
+    PASS  lvs          7 of 7 items passed, 504 s
+    figures: ... wire_length_um=6.2403e+05 power_mw=124.26 period_ns=0.909 setup_slack_ns=0.003243 hold_slack_ns=0.00599 ...
+    SIGNOFF FAIL voxelizer (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check but the electrical one passes: setup +3.2 ps and hold +6.0 ps over both modes and every corner, DRC, LVS, IR, clocks, routing and the rest. The electrical check fails on the one pin that the flow's own extraction had already shown over its limit (ECO stage, second and third steps, above). The other own checks pass on the final database: ``check-vt``, ``check-abstract`` and the failure tests of the rules, clocks, Vt and abstract checks. The floorplan, scan shift and four-state checks were not run in this trial, since nothing before detailed routing changed.
+
+Outcome
+=======
+
+The changed routing closes the clock-layer rule on the release run's databases: 0 shapes off M5 to M7 on the final database, with the trunk kept from its own sessions through the ECO stage and two nets mended by the last step. It costs about 70 minutes in the detailed-routing stage and 7 in the ECO stage at twelve threads. Its different routes leave one data pin 4.1 ps over the slew limit at SS, which no step after the reroute repairs, so the trial does not pass sign-off. Before a clean-checkout run of the changed flow, the ECO stage needs a slew repair on the extracted wires, in the manner of its third step: a buffer or a stronger driver for each pin over the limit, legalized beside the net, and only the touched nets routed again.

@@ -36,7 +36,8 @@ Figures are from the release run (runs/route-9.rst): `make signoff SIGNOFF_ARGS=
 The block is not signed off. By the specification it is signed off only when one `make signoff` run from a clean checkout passes as a whole: the sign-off command at every level and every project check. The release run, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit c23dd33, gave `SIGNOFF PASS` from the sign-off command in both modes (27 checks passed), and `signoff run signoff/voxelizer.toml --release` on the same build gave `SIGNOFF PASS` (28 passed) under the release bars (runs/route-9.rst); but `make signoff` failed as a whole, on the project rule check's clock-layer item.
 
 - Closed by the release run: setup and hold in both modes at SS, TT and FF (hold +5.3 ps at FF after the ECO stage's third step put six delay cells at the stack-bank pins that missed by 3.1 ps in the seventh pass, runs/route-7.rst), slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
-- Open: clock layers. The project rule check counts 92 clock shapes above the leaf level off M5 to M7, beyond the 0.5 um pin-access reach, on the release run's final database (runs/route-9-rules.txt), so `make signoff` fails on `check-rules`. The flow has changed since that run: the detailed-routing stage now routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in a session of its own with M2 to M4 obstructed except its own pin windows, and then every other net around the trunk; the ECO stage keeps the trunk's wires, routes again only the trunk nets that its repairs touch, and ends with a step that rips up and routes alone any trunk net that the rule check still finds off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). No clean-checkout run of the changed flow has been made yet; its trial figures are in runs/trial-10-trunk.rst.
+- Open: clock layers. The project rule check counts 92 clock shapes above the leaf level off M5 to M7, beyond the 0.5 um pin-access reach, on the release run's final database (runs/route-9-rules.txt), so `make signoff` fails on `check-rules`. The flow has changed since that run: the detailed-routing stage now routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in a session of its own with M2 to M4 obstructed except its own pin windows, and then every other net around the trunk; the ECO stage keeps the trunk's wires, routes again only the trunk nets that its repairs touch, and ends with a step that rips up and routes alone any trunk net that the rule check still finds off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). No clean-checkout run of the changed flow has been made yet. Its trial on the release run's databases (trial 10, runs/trial-10-trunk.rst) ends with 0 clock shapes off M5 to M7 and passes `check-rules` and `check-clocks`, at about 77 minutes more of routing at twelve threads.
+- Open: slew after the reroute. In trial 10 the sign-off command passed every check but the electrical one: one data pin, `u_traversal._113535_/A`, is 4.1 ps over the 320 ps slew limit at SS, since the changed routes lengthened its 101 um net's delay and no ECO step repairs slew on the extracted wires after the first step's reroute. The ECO stage needs such a repair before the clean-checkout run of the changed flow that would make release 1.1.
 
 Each open item stands in signoff/pending with its figure and cause.
 
