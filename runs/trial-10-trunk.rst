@@ -134,3 +134,9 @@ Outcome
 =======
 
 The changed routing closes the clock-layer rule on the release run's databases: 0 shapes off M5 to M7 on the final database, with the trunk kept from its own sessions through the ECO stage and two nets mended by the last step. It costs about 70 minutes in the detailed-routing stage and 7 in the ECO stage at twelve threads. Its different routes leave one data pin 4.1 ps over the slew limit at SS, which no step after the reroute repairs, so the trial does not pass sign-off. Before a clean-checkout run of the changed flow, the ECO stage needs a slew repair on the extracted wires, in the manner of its third step: a buffer or a stronger driver for each pin over the limit, legalized beside the net, and only the touched nets routed again.
+
+Weaknesses found on the way
+===========================
+
+- The router keeps a wire in place only while no violation involves it: the sessions that route every other net rerouted stretches of two trunk nets (3 and 5 shapes off M5 to M7), so the flow relies on the ECO stage's last step to mend them. Each mend session reads the full design and costs about 17 minutes at twelve threads.
+- The stage reports' own layer check (``wire_shapes`` in flow/route_checks.tcl) places a via's boxes around the centre of the via's bounding box, which is off by up to a few tens of nm for vias whose enclosures differ; flow/trunk_route.tcl places them at the via's origin. The project rule check (flow/check/rules.tcl) places them at the origin too and is not affected.
