@@ -119,24 +119,37 @@ signoff-early: global_place
 
 # from a clean checkout to GDS and the views, then the sign-off command in both modes and every own check;
 # each runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes
-# the run's figures to runs/signoff.csv
+# the run's figures to runs/signoff.csv. The own checks run beside the sign-off command, OWN_CHECK_JOBS at
+# a time, since they read the same finished build and write only their own reports and copies: run one
+# after another they added 25 minutes to the release run of release 1.0 (runs/route-9-signoff.txt). A
+# check whose exit status was not written counts as failed.
 SIGNOFF_ARGS ?=
+OWN_CHECK_JOBS ?= 3
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-rules check-rules-selftest check-clocks \
               check-clocks-selftest check-vt check-vt-selftest scan-sim scan-sim-selftest four-state-sim \
               four-state-sim-selftest four-state-sim-netlist four-state-sim-netlist-selftest check-abstract \
               check-abstract-selftest
 signoff: finish views
 	@mkdir -p build/signoff
+	@rm -f $(addprefix build/signoff/,$(addsuffix .rc,$(OWN_CHECKS)))
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory -j$(OWN_CHECK_JOBS) $(addprefix own-,$(OWN_CHECKS)); \
+	wait $$command; \
 	tail -n 3 build/signoff/run.log; \
 	tail -n 1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_BUILD)/final.odb > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  echo "$$check: $$(tail -n 1 build/signoff/$$check.log)"; \
+	  [ "$$(cat build/signoff/$$check.rc 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -n 1 build/signoff/$$check.log 2>/dev/null)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off command and every own check passed"
+
+# one own check on the finished database, its output and exit status kept for the signoff target
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	@$(MAKE) --no-print-directory $* CHECK_DB=$(FLOW_BUILD)/final.odb > build/signoff/$*.log 2>&1; \
+	echo $$? > build/signoff/$*.rc
 
 # later stages and own checks
 include $(wildcard mk/*.mk)

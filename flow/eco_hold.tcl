@@ -7,7 +7,8 @@ source $flow_dir/route_checks.tcl
 # stack-bank write-data pins 0.3 to 3.1 ps short at FF; a stronger hold repair ahead of the reroute (runs/
 # route-8.rst) put delay cells that the legalizer moved to the far side of a bank, and setup at SS fell to
 # -177.8 ps. Here a cell stands at the pin that it delays, so its wire is a few microns, and every other
-# wire stays as routed.
+# wire stays as routed. Ahead of the delay cells, a buffer at the driver of each net with a pin near its
+# slew limit takes the net's far loads (below), and those nets are routed again with the others.
 read_db $build/eco.odb
 set block [ord::get_db_block]
 if {![grt::have_routes]} { error "eco.odb holds no global routes" }
@@ -67,12 +68,162 @@ proc undo_cell {iterm net} {
   odb::dbNet_destroy $new_net
 }
 
+# pins within slew_margin of their Liberty slew limit at some corner, on the extraction: the first step's
+# reroute moved one scan flop's output, which drives an inverter 101 um away, from under the limit to 324 ps
+# against 320 at SS (trial 10, runs/trial-10-trunk.rst), and the pins next to it on the list stood at 307 to
+# 314 ps. The touched nets are routed again here, which moves their neighbours' coupling a little, so pins
+# within the margin are mended too.
+set slew_margin 0.05
+set slew_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set near_load_um 15.0
+
+# every pin whose slew at its worst corner is at least the given share of its limit, as {pin slew limit} in
+# ps; the lines of the tool's report are read strictly, and the list must end below the share
+proc slew_pins {share} {
+  global reports
+  set count 50
+  while 1 {
+    set path $reports/eco_hold_slew_scan.txt
+    report_check_types -max_slew -max_count $count > $path
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set found {}
+    set rows 0
+    set below 0
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line] || [regexp {^-+$} $line]} continue
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+        error "unread line in the slew report: $line"
+      }
+      incr rows
+      if {$slew >= $share * $limit} {
+        lappend found [list $pin $slew $limit]
+      } else {
+        set below 1
+      }
+    }
+    if {$below || $rows < $count} { return $found }
+    if {$count >= 5000} { error "more than $count pins within the slew margin" }
+    set count [expr {$count * 4}]
+  }
+}
+
+proc one_pin {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} { error "slew report pin $name matches [llength $pins] pins" }
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  if {$iterm eq "NULL" || $iterm eq ""} { error "no database pin for $name" }
+  return $iterm
+}
+
+proc distance_um {a b} {
+  global dbu
+  lassign [pin_location $a] ax ay
+  lassign [pin_location $b] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+# worst setup slack at SS and hold slack at any corner through a driver pin, in ps
+proc through_slacks {pin} {
+  set found {}
+  foreach side {max min} {
+    set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] != 1} { error "no $side path through [get_full_name $pin]" }
+    lappend found [get_property [lindex $ends 0] slack]
+  }
+  return $found
+}
+
 set_route_layers
 global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*]
 set lines {}
-set inserted {}
+set slew_lines {}
+set slew_inserted {}
 set touched {}
+set slew_before [slew_pins [expr {1.0 - $slew_margin}]]
+foreach entry $slew_before {
+  lassign $entry name slew limit
+  lappend slew_lines [format "%s: %.1f ps against %.1f" $name $slew $limit]
+}
+# one buffer a net: it stands at the driver and takes the loads farther than near_load_um from it, so that
+# the driver sees a short wire and the buffer drives the long one
+set clock_names {}
+foreach group [clock_nets $block {clk_core clk_fabric}] {
+  foreach clock_net $group { lappend clock_names [$clock_net getName] }
+}
+set slew_nets {}
+set slew_net_pins {}
+foreach entry $slew_before {
+  set iterm [one_pin [lindex $entry 0]]
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net getName] in $clock_names} {
+    error "a clock net is within the slew margin: [$net getName]"
+  }
+  if {$net ni $slew_nets} {
+    lappend slew_nets $net
+    lappend slew_net_pins [get_pins [lindex $entry 0]]
+  }
+}
+foreach net $slew_nets sta_pin $slew_net_pins {
+  # the net's pins as the timer names them, with their database pins
+  set driver_pin {}
+  set far_pins {}
+  set far {}
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $sta_pin]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} { lappend driver_pin $pin } else { lappend loads $iterm $pin }
+  }
+  if {[llength $driver_pin] != 1 || [llength [$net getBTerms]]} { error "net [$net getName] has no single cell driver" }
+  set driver [sta::sta_to_db_pin $driver_pin]
+  foreach {load pin} $loads {
+    if {[distance_um $driver $load] > $near_load_um} {
+      lappend far $load
+      lappend far_pins $pin
+    }
+  }
+  if {![llength $far]} { error "net [$net getName] has no load farther than $near_load_um um from its driver" }
+  lassign [through_slacks $driver_pin] setup hold
+  lassign [pin_location $driver] x y
+  set index [llength $slew_inserted]
+  foreach cell $slew_buffers {
+    insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $far_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    set inst [driver_of [lindex $far 0]]
+    set new_net [[lindex $far 0] getNet]
+    set over {}
+    foreach entry [slew_pins [expr {1.0 - $slew_margin}]] {
+      set pin [one_pin [lindex $entry 0]]
+      if {[$pin getNet] eq $net || [$pin getNet] eq $new_net} { lappend over [lindex $entry 0] }
+    }
+    lassign [through_slacks $driver_pin] new_setup new_hold
+    set fits [expr {![llength $over] && ($new_setup >= $setup_floor_ps || $new_setup >= $setup) && \
+      ($new_hold >= $hold_margin_ps || $new_hold >= $hold)}]
+    if {$fits || $cell eq [lindex $slew_buffers end]} {
+      if {!$fits} { error "no buffer mends the slew of [$net getName]: still within the margin at $over" }
+      lappend slew_inserted [$inst getName]
+      lappend touched [$net getName] [$new_net getName]
+      lappend slew_lines [format "%s: %s for %d loads, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [$net getName] \
+        $cell [llength $far] $setup $new_setup $hold $new_hold]
+      puts [lindex $slew_lines end]
+      break
+    }
+    # take the buffer out again: the far loads go back to the net
+    foreach load $far {
+      $load disconnect
+      $load connect $net
+    }
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $new_net
+  }
+}
+
+unset_dont_use [get_lib_cells */HB*]
+set inserted {}
 set rejected 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 1000 -endpoint_path_count 1]
@@ -120,7 +271,7 @@ set repaired_timing [timing_lines]
 # only the new cells move while they are legalized, within a few rows of their pins
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]]} continue
+  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -147,7 +298,20 @@ foreach buffer $inserted {
     }
   }
 }
-if {[llength $far]} { error "delay cells legalized more than $max_distance_um um from their pins: $far" }
+foreach buffer $slew_inserted {
+  set inst [$block findInst $buffer]
+  lassign [$inst getLocation] bx by
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [lindex [lmap other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set other } else continue }] 0]
+    lassign [pin_location $driver] dx dy
+    set distance [expr {(abs($dx - $bx) + abs($dy - $by)) / double($dbu)}]
+    lappend slew_lines [format "%s at (%.2f, %.2f), %.2f um from its driver %s/%s" $buffer [expr {double($bx) / $dbu}] \
+      [expr {double($by) / $dbu}] $distance [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    if {$distance > $max_distance_um} { lappend far $buffer }
+  }
+}
+if {[llength $far]} { error "cells legalized more than $max_distance_um um from their pins or drivers: $far" }
 set legal_timing [timing_lines]
 global_route -end_incremental -allow_congestion -verbose
 
@@ -188,7 +352,10 @@ close $file
 
 extract_to $build/eco_hold.spef
 read_built_constraints
+set slew_after [slew_pins [expr {1.0 - $slew_margin}]]
 write_stage_report eco_hold [list \
+  "slew repair (pins at [expr {round(100 * (1.0 - $slew_margin))}]% of their limit or more at some corner, extracted)" [concat \
+    [list "pins before: [llength $slew_before]" "buffers added: [llength $slew_inserted]"] $slew_lines] \
   "changes (hold margin $hold_margin_ps ps, setup floor $setup_floor_ps ps at the endpoint)" [concat \
     [list "delay cells added: [llength $inserted]" "cells rejected for setup: $rejected"] $lines] \
   "routing" [list \
@@ -202,4 +369,6 @@ write_stage_report eco_hold [list \
   "timing after the delay cells, new nets estimated" $repaired_timing \
   "timing after legalization" $legal_timing \
   "timing with extracted parasitics of the new routes" [timing_lines] \
-  "pins over their slew limit at some corner, extracted" [list [sta::max_slew_violation_count]]]
+  "pins over their slew limit at some corner, extracted" [list [sta::max_slew_violation_count]] \
+  "pins at [expr {round(100 * (1.0 - $slew_margin))}]% of their slew limit or more, extracted" \
+    [concat [list [llength $slew_after]] [lmap entry $slew_after { format "%s: %.1f ps against %.1f" {*}$entry }]]]

@@ -42,8 +42,10 @@ finish: eco_hold
 	@$(STAGE) finish $(FLOW_BUILD)/final.gds "$(FLOW_BUILD)/eco_hold.stamp flow/finish.tcl flow/route_checks.tcl $(BACKEND)" \
 	  $(OPENROAD) flow/finish.tcl
 
-# one session for the layout views, then one for each corner's timing view
-views: $(addprefix views-,$(VIEW_CORNERS)) views-shift
+# one session for the layout views, then one for each corner's timing view and the shift mode's
+# constraints, side by side: each reads the layout views and writes its own files
+views: views-layout
+	@$(MAKE) --no-print-directory -j4 $(addprefix views-,$(VIEW_CORNERS)) views-shift
 
 views-layout: finish
 	@$(STAGE) views $(FLOW_BUILD)/views/voxelizer_func.sdc "$(FLOW_BUILD)/finish.stamp flow/views.tcl flow/abstract.tcl $(BACKEND)" \
