@@ -232,6 +232,6 @@ The trunk is routed before every other net (flow/trunk_route.tcl), since routed 
 Closing on the routed database
 ------------------------------
 
-The ECO stage finishes on the routed database in three steps. The first (flow/eco_route.tcl) reads the detailed-routing stage's extraction, gives any group of registers whose clock pin has more than 55 ps of slew at TT a leaf buffer of its own, repairs slew and capacitance with 15% and 10% margins, setup with 15 ps and hold with 20 ps, legalizes the new and resized cells alone, and routes every signal and leaf clock wire again from the global routes, since an incremental detailed route of 113 changed cells among the old wires stopped at 70 violations in the fourth pass (runs/route-4.rst). The repairs run in a session of their own (flow/eco_repair.tcl). The trunk keeps its wires unless the repairs changed a net's pins, in which case that net is routed again first with its own windows, as in the detailed-routing stage; a last step routes alone any trunk net that the rule check still finds off M5 to M7 (Clock trees). The reroute moves the stack banks' clock and write-data wires: in the seventh pass it took 23 ps of hold there and left five write-data pins up to 3.1 ps short at FF (runs/route-7.rst). The second step (flow/eco.tcl) recovers setup by Vt swaps alone, chosen on the first step's extraction; the kit's flavours share footprints and pin shapes, so a swap needs no new routing. The third (flow/eco_hold.tcl) mends the hold that the reroute took: each endpoint under 5 ps of hold gets the smallest HB delay cell that meets it, placed at the endpoint's pin and legalized within 200 sites and 20 rows; the step fails if a cell lands more than 10 um from its pin, takes a cell out again if it would leave its endpoint under 10 ps of setup, and routes only the touched nets again. In the release run it added six HB1xp67 cells 3.4 to 3.9 um from their pins, and hold at FF went from -3.2 to +5.3 ps with setup unchanged (runs/route-9.rst).
+The ECO stage finishes on the routed database in three steps. The first (flow/eco_route.tcl) reads the detailed-routing stage's extraction, gives any group of registers whose clock pin has more than 55 ps of slew at TT a leaf buffer of its own, repairs slew and capacitance with 15% and 10% margins, setup with 15 ps and hold with 20 ps, legalizes the new and resized cells alone, and routes every signal and leaf clock wire again from the global routes, since an incremental detailed route of 113 changed cells among the old wires stopped at 70 violations in the fourth pass (runs/route-4.rst). The repairs run in a session of their own (flow/eco_repair.tcl). The trunk keeps its wires unless the repairs changed a net's pins, in which case that net is routed again first with its own windows, as in the detailed-routing stage; a last step routes alone any trunk net that the rule check still finds off M5 to M7 (Clock trees). The reroute moves the stack banks' clock and write-data wires: in the seventh pass it took 23 ps of hold there and left five write-data pins up to 3.1 ps short at FF (runs/route-7.rst). The second step (flow/eco.tcl) recovers setup by Vt swaps alone, chosen on the first step's extraction; the kit's flavours share footprints and pin shapes, so a swap needs no new routing. The third (flow/eco_hold.tcl) first mends slew on the extraction: each net with a pin at 95% or more of its Liberty slew limit at some corner gets a buffer at its driver that takes the loads more than 15 um away (BUFx2, BUFx4 or BUFx6f, the first that leaves no pin of the two nets within the margin and keeps the setup and hold through the driver above the floors below). The reroute can move a long net's slew by a few percent: in trial 10 one scan flop's 101 um net to an inverter went from under the limit to 324.1 ps against 320 at SS (runs/trial-10-trunk.rst). It then mends the hold that the reroute took: each endpoint under 5 ps of hold gets the smallest HB delay cell that meets it, placed at the endpoint's pin and legalized within 200 sites and 20 rows; the step fails if a cell lands more than 10 um from its pin, takes a cell out again if it would leave its endpoint under 10 ps of setup, and routes only the touched nets again. In the release run it added six HB1xp67 cells 3.4 to 3.9 um from their pins, and hold at FF went from -3.2 to +5.3 ps with setup unchanged (runs/route-9.rst).
 
 Two stronger hold repairs in the first step were tried and failed, both for want of knowing where the legalizer puts a delay cell. With 10 ps at the registers and 30 ps more at the macros, timed by wire load model as before, hold held after the reroute but 30 pins broke the slew limit, where delay cells drove 40 um wires (runs/trial-7-eco-hold.txt). With placement estimates for the changed nets as well, repair chose a few slow HB4xp67 cells, and some that it put at a crowded bank pin were legalized on the bank's far side: one drove 31.1 fF where the estimate saw about 5, and setup at SS fell to -202.8 ps after the reroute (runs/route-8.rst).

@@ -42,10 +42,14 @@ if [[ ! -e $output ]]; then
 fi
 seconds=$(( $(date +%s) - start ))
 
+# stages that run side by side (the views) update the time table one at a time
 times=$FLOW_BUILD/reports/runtime.txt
-touch "$times"
-grep -v "^$name " "$times" > "$times.new" || true
-echo "$name $seconds s" >> "$times.new"
-mv "$times.new" "$times"
+(
+  flock 9
+  touch "$times"
+  grep -v "^$name " "$times" > "$times.$name.new" || true
+  echo "$name $seconds s" >> "$times.$name.new"
+  mv "$times.$name.new" "$times"
+) 9> "$times.lock"
 echo "$hash" > "$stamp"
 echo "$name: done in $seconds s"
