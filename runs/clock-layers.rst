@@ -87,3 +87,19 @@ The fifth attempt left open whether the router refused the copied guides because
 So the cause is confirmed: the same guides, copied the same way, are refused on a second call in one session and accepted in a session of its own. The flow therefore runs every routing call in a session of its own.
 
 The three violations of the last session were shorts on M2 to M4 between the obstructions and the wire that the first session had routed: the obstructions covered the whole die outside the second group's windows, so they stood over the first net's via stack. The session script now obstructs only over the routed nets' global routes, grown by one gcell, and cuts a hole around every wire already in place on M2 to M4. Holes grown by 50 nm left 9 spacing violations against the obstructions (the kit asks 72 nm between a wide shape and a wire on those layers); grown by 100 nm, the second group routed in 28 s with no violation. A hole of 100 nm leaves no room for another wire beside the one in place (24 nm of spacing, 24 nm of width and 72 nm to the obstruction need 120 nm).
+
+Seventh entry: how few groups the conflict rule allows
+=======================================================
+
+Each group costs a routing session of five to seven minutes at twelve threads whatever its size, since the router's first iterations visit the whole die (runs/trial-10-trunk.rst), so the number of groups sets the trunk's routing time. runs/clock-layers-7.tcl writes the conflict graph that the flow's grouping builds (flow/trunk_route.tcl, its own procedure up to the colouring) on the release run's globally routed database, which the clean-checkout run of commit bfe120a reproduced byte for byte; runs/clock-layers-7.py colours it and searches a largest clique, in which every net conflicts with every other and so needs a group of its own. One thread, about two minutes:
+
+::
+
+    trunk nets 237, conflicting pairs 682, most conflicts of one net 32
+    groups, largest degree first (the flow's colouring): 12
+    groups, DSatur: 12
+    largest clique: 11 nets, so at least 11 groups
+      clknet_0_u_egress.g_info\[0\].info_clk ... clknet_0_u_egress.g_info\[9\].info_clk (7 nets)
+      clknet_leaf_7_clk_core, clknet_leaf_8_clk_core, delaynet_10_clk_core, u_egress.g_info\[10\].info_clk
+
+The clique lies in the egress, where the record buffer's gated clocks, their tree roots and the clock leaves that feed their gates stand within a few microns of each other. Under this conflict rule no grouping needs fewer than 11 sessions, so the flow's 12 is within one session (about six minutes) of the least. A shorter trunk time would need another rule, for example windows that may overlap another net's global route where its own wire cannot reach them, or fewer router iterations over the die in each session; neither has been tried.
