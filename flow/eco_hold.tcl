@@ -40,12 +40,12 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# the endpoint's worst hold and setup slack over the corners, in ps
-proc endpoint_slacks {pin} {
+# the worst setup and hold slack over the corners of the paths to a pin (-to) or through it (-through), in ps
+proc worst_slacks {how pin} {
   set found {}
-  foreach side {min max} {
-    set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] != 1} { error "no $side path to [get_full_name $pin]" }
+  foreach side {max min} {
+    set ends [find_timing_paths $how $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] != 1} { error "no $side path $how [get_full_name $pin]" }
     lappend found [get_property [lindex $ends 0] slack]
   }
   return $found
@@ -125,17 +125,6 @@ proc distance_um {a b} {
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
 }
 
-# worst setup slack at SS and hold slack at any corner through a driver pin, in ps
-proc through_slacks {pin} {
-  set found {}
-  foreach side {max min} {
-    set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] != 1} { error "no $side path through [get_full_name $pin]" }
-    lappend found [get_property [lindex $ends 0] slack]
-  }
-  return $found
-}
-
 set_route_layers
 global_route -start_incremental
 set lines {}
@@ -185,7 +174,7 @@ foreach net $slew_nets sta_pin $slew_net_pins {
     }
   }
   if {![llength $far]} { error "net [$net getName] has no load farther than $near_load_um um from its driver" }
-  lassign [through_slacks $driver_pin] setup hold
+  lassign [worst_slacks -through $driver_pin] setup hold
   lassign [pin_location $driver] x y
   set index [llength $slew_inserted]
   foreach cell $slew_buffers {
@@ -199,7 +188,7 @@ foreach net $slew_nets sta_pin $slew_net_pins {
       set pin [one_pin [lindex $entry 0]]
       if {[$pin getNet] eq $net || [$pin getNet] eq $new_net} { lappend over [lindex $entry 0] }
     }
-    lassign [through_slacks $driver_pin] new_setup new_hold
+    lassign [worst_slacks -through $driver_pin] new_setup new_hold
     set fits [expr {![llength $over] && ($new_setup >= $setup_floor_ps || $new_setup >= $setup) && \
       ($new_hold >= $hold_margin_ps || $new_hold >= $hold)}]
     if {$fits || $cell eq [lindex $slew_buffers end]} {
@@ -232,7 +221,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach path_end $ends { lappend pins [get_property $path_end endpoint] }
   foreach pin $pins {
     set name [get_full_name $pin]
-    lassign [endpoint_slacks $pin] hold setup
+    lassign [worst_slacks -to $pin] setup hold
     if {$hold >= $hold_margin_ps} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} { error "no database pin for $name" }
@@ -245,7 +234,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $buffer -net_name eco_hold_net_$index
-      lassign [endpoint_slacks $pin] new_hold new_setup
+      lassign [worst_slacks -to $pin] new_setup new_hold
       if {$new_setup < $setup_floor_ps && $new_setup < $setup} {
         undo_cell $iterm $net
         incr rejected
