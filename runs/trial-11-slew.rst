@@ -67,6 +67,8 @@ Both nets are the same case: a scan flop (SDFHx1, whose only output is QN) drive
 
 The sign-off command took 2,133 s here against about 1,600 in the release run, since a clean-checkout run's detailed routing (twelve threads) shared the machine; the own checks ended within 12.5 minutes of their start, beside it, where one after another they had taken 25 minutes after it. The four views sessions ran side by side in 97 s, against 399 s one after another.
 
+``signoff run signoff/voxelizer.toml --release`` on the same build, with a folder of its own and at the lowest scheduling priority beside the clean-checkout run, gave ``SIGNOFF PASS voxelizer: 28 passed`` with the same figures.
+
 What this trial does not show
 =============================
 
