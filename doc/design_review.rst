@@ -122,7 +122,7 @@ The plan was reviewed before design work against the statement of work, by worki
      - The clock nets above the leaf level were routed together with every other net, and the router left shapes on M2 to M4 beyond the 0.5 um pin-access reach: local nets between tree cells one or two um apart, joined on M2 and M3, and M5 track changes through short M4 jogs. The project rule check counted 92 on the release run of release 1.0, so ``make signoff`` failed as a whole. Routed alone with M2 to M4 obstructed except windows at every trunk pin, the trunk still left 22, each in or across a window opened for another trunk net.
      - medium
      - The detailed-routing stage routes the trunk first, in groups whose pin windows and global routes do not meet, each group alone in a session of its own with only its own windows open in M2 to M4, then every other net around it. The ECO stage keeps the trunk's wires, routes a touched trunk net again the same way, and ends by routing alone any trunk net still off M5 to M7 (doc/plan.rst, Clock trees).
-     - the project rule check's clock-layer item on trial 10 (runs/trial-10-trunk.rst): 0 shapes on the trunk routed alone; the clean-checkout run of the changed flow has not been made
+     - the project rule check's clock-layer item on release 1.1's release run (tenth pass, runs/route-10.rst): 0 shapes off M5 to M7, after 0 on the trunk routed alone, 3 after the other nets and 5 after the ECO stage's reroute, which its last step routed alone
 
 Surviving mutants
 =================

@@ -34,6 +34,7 @@ out=runs/route-10-signoff.txt
   echo
   echo "== sign-off command with the release bars, same clone after make signoff (signoff run signoff/voxelizer.toml --release, own --out) =="
   sed "$shorten" "$release"
+  grep -q '^SIGNOFF ' "$release" || echo "(no verdict line: this run was stopped before it ended)"
 } > $out
 out=runs/route-10-checks.txt
 {

@@ -4,53 +4,52 @@ Lousada-VOX is the swept-volume voxelizer of a robot motion-planning accelerator
 
 ![The routed block by unit](doc/images/voxelizer.png)
 
-The routed block of the release run (ninth pass, commit c23dd33): the ten SRAM macros, the cells coloured by unit, and the clock nets above the leaf level on M5 to M7. Drawn by flow/readme_picture.py (`make readme-picture`).
+The routed block of release 1.1's release run (tenth pass, commit bfe120a): the ten SRAM macros, the cells coloured by unit, and the clock nets above the leaf level on M5 to M7. Drawn by flow/readme_picture.py (`make readme-picture`).
 
 ## Targets and measured results
 
-Figures are from the release run (runs/route-9.rst): `make signoff SIGNOFF_ARGS=--record` in one invocation from a clean checkout of commit c23dd33, with an empty build folder, in 16,747 s (excerpts in runs/route-9-signoff.txt, runs/route-9-checks.txt and runs/route-9-rules.txt). Figures that rest on the typical-only SRAM models are estimates.
+Figures are from the release run of release 1.1 (tenth pass, runs/route-10.rst): `make signoff SIGNOFF_ARGS=--record` in one invocation from a clean checkout of commit bfe120a, with an empty build folder and an empty HOME, in 21,646 s (excerpts in runs/route-10-signoff.txt, runs/route-10-checks.txt and runs/route-10-rules.txt). Figures that rest on the typical-only SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | met in both modes: setup +2.5 ps at SS, +161.2 at TT, +216.7 at FF; hold +27.1 ps at SS, +23.5 at TT, +5.3 at FF (paths through the SRAMs are estimates) | release run, sign-off |
-| port skew, clock slew | sign-off's limits | pass; port skew 33.8 ps, clock slew 54.1 ps | release run, sign-off |
-| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 64.4 ps and 287.8 ps at SS, 48.3 and 221.9 at TT, 43.1 and 189.1 at FF; clk_fabric 28.3 and 256.7 at SS, 29.1 and 219.7 at TT, 30.9 and 203.5 at FF; pass | release run, `make check-clocks` |
-| electrical | Liberty's slew and capacitance limits | pass; no pin over a limit at any corner | release run, sign-off |
+| core clock, routed | 1.1 GHz at SS, hold at SS and FF, every mode | met in both modes: setup +3.3 ps at SS, +163.0 at TT, +218.1 at FF; hold +26.8 ps at SS, +22.9 at TT, +6.0 at FF (functional mode; paths through the SRAMs are estimates) | release run, sign-off |
+| port skew, clock slew | sign-off's limits | pass; port skew 32.1 ps, clock slew 56.9 ps | release run, sign-off |
+| clock skew, insertion delay | 80 ps, 350 ps at every corner | clk_core 64.0 ps and 285.9 ps at SS, 46.8 and 219.9 at TT, 43.6 and 189.9 at FF; clk_fabric 26.6 and 260.5 at SS, 27.5 and 223.0 at TT, 29.6 and 206.8 at FF; pass | release run, `make check-clocks` |
+| electrical | Liberty's slew and capacitance limits | pass; no pin over a limit at any corner (worst data pin 303.3 ps at SS against 320 ps, after the third ECO step buffered the two nets with pins within 5% of the limit) | release run, sign-off |
 | node rate, sustained workload | at least 60% | 76.9% over 21,354 cycles | release run, sign-off (bench) |
 | loop latency | a popped frame yields the next frame within 7 cycles | 7 cycles | bench `+test=loop_latency` |
-| size | about 48,000 placed cells, ten SRAM macros | 84,993 cells after scan, 100,303 placed with the tree, repair and hold buffers, ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | release run |
+| size | about 48,000 placed cells, ten SRAM macros | 84,993 cells after scan, 100,304 standard cells placed with the tree, repair, hold and slew buffers (the Vt check's count), ten macros. The planned size is corrected (doc/design_review.rst, finding 15) | release run |
 | outline | 1.6:1, long side west to east, 52%, die within the goal of 35,800 to 35,900 um2 | die 239.382 x 149.580 um (1.6004:1, 35,806.8 um2), core 237.222 x 147.420 um, frozen cells 51.8% of the core at the floorplan (52.26% by the floorplan check on the final database) | release run, floorplan check; sign-off's goal on the die area passes |
-| SLVT share | at most 32% of cells | 5.3% | release run, `make check-vt` |
+| SLVT share | at most 32% of cells | 5.2% | release run, `make check-vt` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | pass, pass, pass; one mutant survives, the scan-enable gate of the descriptor RAM's write enable, which only scan shift can see, and which the scan shift simulation's failure test applies (doc/design_review.rst, Surviving mutants) | release run, sign-off |
 | scan chains | 16 chains, 14 on clk_core and 2 on clk_fabric, each flushed, no macro access during shift | all 16 shift on the final netlist (11,601 flops), and no macro enable is 1 or unknown during shift | release run, `make scan-sim` |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | release run, `make four-state-sim`, `make four-state-sim-netlist` |
 | static IR drop | 3% per rail with the specification's macro powers | VDD 1.79% (12.5 mV), VSS 2.63% (18.4 mV) | release run, sign-off |
 | power | reported | 124.3 mW from the `+test=workload` activity (estimate) | release run, sign-off |
-| manufacturability rules | zero violations on the routed database | padding (16,647 cells), reserved tracks (0 of 22,566 wire shapes, 0 of 16,612 grid shapes) and routing pass; **92 clock shapes above the leaf level off M5 to M7** (runs/route-9-rules.txt). The flow now routes the trunk first; its trial on the release run's databases ends the ECO stage's first step with 0 (runs/trial-10-trunk.rst, not a clean-checkout run) | release run, `make check-rules`; trial 10 |
+| manufacturability rules | zero violations on the routed database | pass: clock layers (237 trunk nets, 12,256 shapes, 0 off M5 to M7 beyond the pin-access reach), padding (16,647 cells), reserved tracks (0 of 21,255 wire shapes, 0 of 16,612 grid shapes) and routing (runs/route-10-rules.txt). Release 1.0 had 92 clock shapes off M5 to M7; the flow now routes the trunk first | release run, `make check-rules` |
 | abstract | every reserved M6 and M7 track open | pass; the failure test rejects the tool's bloated abstract | release run, `make check-abstract` |
 | DRC, LVS, antennas | as the sign-off command judges | DRC and LVS pass; antennas not applicable, since the kit has no antenna rules | release run, sign-off |
-| congestion | no overflow at global routing | 0 tracks before and after repair; 0 router violations after detailed routing, after the ECO stage routed every wire again, and after its third step | release run |
+| congestion | no overflow at global routing | 0 tracks before and after repair; 0 router violations in every trunk group, after the other nets, after the ECO stage's reroute and its last step, and after its third step | release run |
 
 ## Status
 
-The block is not signed off. By the specification it is signed off only when one `make signoff` run from a clean checkout passes as a whole: the sign-off command at every level and every project check. The release run, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit c23dd33, gave `SIGNOFF PASS` from the sign-off command in both modes (27 checks passed), and `signoff run signoff/voxelizer.toml --release` on the same build gave `SIGNOFF PASS` (28 passed) under the release bars (runs/route-9.rst); but `make signoff` failed as a whole, on the project rule check's clock-layer item.
+The block is signed off, by the specification's rule, at release 1.1 (commit bfe120a): one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit, with an empty build folder and an empty HOME, passed as a whole. The sign-off command gave `SIGNOFF PASS` (27 passed; its record item wrote runs/signoff.csv and is not compared) and every project check and failure test passed (runs/route-10.rst). The sign-off command under the release bars (`signoff run signoff/voxelizer.toml --release`) was started on the same build beside it and stopped unfinished after 15 minutes, so that the session could land; it has not judged this build. On trial 11's build, whose third-step and final databases are byte-identical to this run's (sha256 of eco_hold.odb and final.def), it gave `SIGNOFF PASS` (28 passed; runs/trial-11-slew.rst). Its run on the release build stands open in signoff/pending.
 
-- Closed by the release run: setup and hold in both modes at SS, TT and FF (hold +5.3 ps at FF after the ECO stage's third step put six delay cells at the stack-bank pins that missed by 3.1 ps in the seventh pass, runs/route-7.rst), slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
-- Open: clock layers. The project rule check counts 92 clock shapes above the leaf level off M5 to M7, beyond the 0.5 um pin-access reach, on the release run's final database (runs/route-9-rules.txt), so `make signoff` fails on `check-rules`. The flow has changed since that run: the detailed-routing stage now routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in a session of its own with M2 to M4 obstructed except its own pin windows, and then every other net around the trunk; the ECO stage keeps the trunk's wires, routes again only the trunk nets that its repairs touch, and ends with a step that rips up and routes alone any trunk net that the rule check still finds off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). No clean-checkout run of the changed flow has been made yet. Its trial on the release run's databases (trial 10, runs/trial-10-trunk.rst) ends with 0 clock shapes off M5 to M7 and passes `check-rules` and `check-clocks`, at about 77 minutes more of routing at twelve threads.
-- Open: slew after the reroute. In trial 10 the sign-off command passed every check but the electrical one: one data pin, `u_traversal._113535_/A`, is 4.1 ps over the 320 ps slew limit at SS, since the changed routes lengthened its 101 um net's delay and no ECO step repairs slew on the extracted wires after the first step's reroute. The ECO stage needs such a repair before the clean-checkout run of the changed flow that would make release 1.1.
-
-Each open item stands in signoff/pending with its figure and cause.
+- Closed by release 1.1: clock layers (0 clock shapes above the leaf level off M5 to M7, where release 1.0 had 92), since the detailed-routing stage routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in an OpenROAD session of its own with M2 to M4 obstructed except its own pin windows, then every other net around the trunk; the ECO stage keeps the trunk's wires and ends its first step by routing alone any trunk net still off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). Slew after the reroute: the third ECO step buffers each net with a pin within 5% of its slew limit (two nets in this run). Setup and hold in both modes at SS, TT and FF, slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, DRC and LVS, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
+- Open, not a sign-off item: the trunk's groups add about 93 (77 in trial 10, with less else on the machine) minutes of detailed routing at twelve threads, beyond the hour aimed at. Each group costs a routing session of five to seven minutes whatever its size, and the conflict rule's graph has a clique of 11 nets, so no grouping under that rule needs fewer than 11 sessions (the flow uses 12; runs/clock-layers.rst, seventh entry).
+- Weaknesses found and listed: the router may reroute a kept trunk net while it repairs around it, so the flow relies on the ECO stage's last step (it routed two nets, 1,247 s, 0 router violations in this run); the stage reports' own layer check (flow/route_checks.tcl) places a via at its bounding box's centre, which is off for asymmetric vias (the project rule check and the trunk's planning use the via origin); the third ECO step's report line "nets whose wires were removed" reads 0, since the database drops a net's wire when a pin joins or leaves it, and so is no count of the nets routed again.
 
 ## Releases
 
-Each release is named by its commit. Figures in this README are from the release run of release 1.0 until a later release replaces it.
+Each release is named by its commit. Figures in this README are from the release run of release 1.1.
 
 | release | commit | run | verdict | open |
 |---|---|---|---|---|
-| 1.0 | c23dd33 | runs/route-9.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 16,747 s; `signoff run --release` on the same build | sign-off command `SIGNOFF PASS` in both modes and under `--release`; `make signoff` failed as a whole on `check-rules` | clock layers (92 shapes), so not signed off by the specification's rule |
+| 1.1 | bfe120a | runs/route-10.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 21,646 s; `signoff run --release` started on the same build and stopped unfinished | `make signoff` passed as a whole: sign-off command `SIGNOFF PASS` (27 passed, record written), every own check and failure test; under `--release`, `SIGNOFF PASS` on trial 11's byte-identical databases only | the run under the release bars on this build; the trunk routing time is over the hour aimed at |
+| 1.0 | c23dd33 | runs/route-9.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 16,747 s; `signoff run --release` on the same build | sign-off command `SIGNOFF PASS` in both modes and under `--release`; `make signoff` failed as a whole on `check-rules` | clock layers (92 shapes), so not signed off by the specification's rule; replaced by 1.1 |
 | candidate, not released | 456d712 | runs/route-7.rst: clean-checkout `make signoff` | `SIGNOFF FAIL`: hold at FF -3.1 ps at five stack-bank pins (the electrical and record items failed only on pending rows that nothing failed under any more); `check-rules` failed (92 shapes) | replaced by 1.0 |
 
-The release run of 1.0 built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures.
+Commits after bfe120a change the records and documents, the stage wrapper's time table (now written under a lock, since the views' sessions finish side by side), and the third ECO step's two slack procedures, which became one (run up to legalization on trial 10's database, it chose the same cells with the same slacks); no figure here depends on them. The release run of 1.1 built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures.
 
 ## Documents
 
