@@ -174,6 +174,6 @@ Excerpts: runs/route-10-signoff.txt (the wrapper's lines, the stage times, the s
     check-abstract-selftest: abstract check rejected the bloated abstract and the wide cover, as it must
     make signoff: the sign-off command and every own check passed
 
-The sign-off command under the release bars (``signoff run signoff/voxelizer.toml --release`` with a folder of its own) was started on the same build at 00:45, beside the sign-off command of ``make signoff``, at the lowest scheduling priority, and stopped unfinished at 01:00 so that the session could land; its partial lines close runs/route-10-signoff.txt. It has not judged this build. On trial 11's build, whose ``eco_hold.odb`` and ``final.def`` are byte-identical to this run's (sha256), it gave ``SIGNOFF PASS voxelizer: 28 passed`` (runs/trial-11-slew.rst). The run on the release build stands open in signoff/pending (release_bars).
+The sign-off command under the release bars (``signoff run signoff/voxelizer.toml --release`` with a folder of its own) was first started on the same build at 00:45, beside the sign-off command of ``make signoff``, at the lowest scheduling priority, and stopped unfinished at 01:00 so that the session could land. It was run again to its end on the same build (build folder of the clean clone, in which no file of build/flow is newer than the wrapper's log; empty HOME), from 01:49:45 to 02:27:57 on 27 December: ``SIGNOFF PASS voxelizer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`` in 2,292 s, with the same figures as the run of ``make signoff`` (setup slack 3.256 ps, hold slack 5.99 ps, power 124.26 mW); its lines close runs/route-10-signoff.txt, which runs/route-10-excerpts.sh wrote again from that log. The lock line reads not applicable because the clone has no lock folder beside it; the project's own checkout compares it. Trial 11's build, whose ``eco_hold.odb`` and ``final.def`` are byte-identical to this run's (sha256), had given the same verdict (runs/trial-11-slew.rst).
 
 The routed layout, drawn from the run's GDS by ``make layout-picture``, is doc/images/route-10-layout.png; the README's picture by unit (doc/images/voxelizer.png) is drawn from its DEF by ``make readme-picture``.

@@ -33,7 +33,7 @@ Figures are from the release run of release 1.1 (tenth pass, runs/route-10.rst):
 
 ## Status
 
-The block is signed off, by the specification's rule, at release 1.1 (commit bfe120a): one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit, with an empty build folder and an empty HOME, passed as a whole. The sign-off command gave `SIGNOFF PASS` (27 passed; its record item wrote runs/signoff.csv and is not compared) and every project check and failure test passed (runs/route-10.rst). The sign-off command under the release bars (`signoff run signoff/voxelizer.toml --release`) was started on the same build beside it and stopped unfinished after 15 minutes, so that the session could land; it has not judged this build. On trial 11's build, whose third-step and final databases are byte-identical to this run's (sha256 of eco_hold.odb and final.def), it gave `SIGNOFF PASS` (28 passed; runs/trial-11-slew.rst). Its run on the release build stands open in signoff/pending.
+The block is signed off, by the specification's rule, at release 1.1 (commit bfe120a): one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit, with an empty build folder and an empty HOME, passed as a whole. The sign-off command gave `SIGNOFF PASS` (27 passed; its record item wrote runs/signoff.csv and is not compared) and every project check and failure test passed (runs/route-10.rst). The sign-off command under the release bars (`signoff run signoff/voxelizer.toml --release`, a folder of its own) on the same build gave `SIGNOFF PASS` (28 passed) in 2,292 s (runs/route-10.rst, runs/route-10-signoff.txt).
 
 - Closed by release 1.1: clock layers (0 clock shapes above the leaf level off M5 to M7, where release 1.0 had 92), since the detailed-routing stage routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in an OpenROAD session of its own with M2 to M4 obstructed except its own pin windows, then every other net around the trunk; the ECO stage keeps the trunk's wires and ends its first step by routing alone any trunk net still off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). Slew after the reroute: the third ECO step buffers each net with a pin within 5% of its slew limit (two nets in this run). Setup and hold in both modes at SS, TT and FF, slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, DRC and LVS, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
 - Open, not a sign-off item: the trunk's groups add about 93 (77 in trial 10, with less else on the machine) minutes of detailed routing at twelve threads, beyond the hour aimed at. Each group costs a routing session of five to seven minutes whatever its size, and the conflict rule's graph has a clique of 11 nets, so no grouping under that rule needs fewer than 11 sessions (the flow uses 12; runs/clock-layers.rst, seventh entry).
@@ -45,7 +45,7 @@ Each release is named by its commit. Figures in this README are from the release
 
 | release | commit | run | verdict | open |
 |---|---|---|---|---|
-| 1.1 | bfe120a | runs/route-10.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 21,646 s; `signoff run --release` started on the same build and stopped unfinished | `make signoff` passed as a whole: sign-off command `SIGNOFF PASS` (27 passed, record written), every own check and failure test; under `--release`, `SIGNOFF PASS` on trial 11's byte-identical databases only | the run under the release bars on this build; the trunk routing time is over the hour aimed at |
+| 1.1 | bfe120a | runs/route-10.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 21,646 s; `signoff run --release` on the same build, 2,292 s | `make signoff` passed as a whole: sign-off command `SIGNOFF PASS` (27 passed, record written), every own check and failure test; under `--release`, `SIGNOFF PASS` (28 passed) | the trunk routing time is over the hour aimed at |
 | 1.0 | c23dd33 | runs/route-9.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 16,747 s; `signoff run --release` on the same build | sign-off command `SIGNOFF PASS` in both modes and under `--release`; `make signoff` failed as a whole on `check-rules` | clock layers (92 shapes), so not signed off by the specification's rule; replaced by 1.1 |
 | candidate, not released | 456d712 | runs/route-7.rst: clean-checkout `make signoff` | `SIGNOFF FAIL`: hold at FF -3.1 ps at five stack-bank pins (the electrical and record items failed only on pending rows that nothing failed under any more); `check-rules` failed (92 shapes) | replaced by 1.0 |
 
