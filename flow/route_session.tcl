@@ -8,12 +8,18 @@
 #   ROUTE_GUIDES  database whose global routes the routed nets take
 #   ROUTE_DRC     the router's violation report
 #   ROUTE_MEND    1 when the nets are routed again among every other wire: obstructions are cut by gcell
+# In both cases the wires in place are held for the call (hold_wires in flow/trunk_route.tcl): the router sees
+# them as obstructions, near the routed nets' global routes when nets are named, everywhere when not.
 source [file join [file dirname [info script]] backend.tcl]
 source $flow_dir/route_checks.tcl
 source $flow_dir/trunk_route.tcl
 
 read_db $::env(ROUTE_IN)
 set block [ord::get_db_block]
+# The router stored its pin access points in the database at each earlier call. With held nets' pins among
+# them, the router crashed as it wrote the new ones back (signal 11 in dbITerm::setAccessPoint, from
+# io::Writer::updateDbAccessPoints); it computes them again for the nets that it routes, so the old ones go.
+foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set source_block [[[odb::read_db [odb::dbDatabase_create] $::env(ROUTE_GUIDES)] getChip] getBlock]
@@ -25,7 +31,7 @@ set names [lsearch -all -inline -not -exact $names ""]
 
 set routed {}
 set held {}
-set kept 0
+set kept {}
 if {[llength $names]} {
   foreach name $names {
     set net [$block findNet $name]
@@ -44,7 +50,7 @@ if {[llength $names]} {
       $net setSpecial
       lappend held $net
     } else {
-      incr kept
+      lappend kept $net
     }
   }
   set windows {}
@@ -55,13 +61,25 @@ if {[llength $names]} {
     lassign $rect name x1 y1 x2 y2
     if {$x2 > $x1 && $y2 > $y1} { lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2] }
   }
+  # wires in place are held where the routed nets' global routes, grown by two gcells, can reach them
+  set pitch [gcell_pitch $block]
+  set areas {}
+  dict for {name net} $routed {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend areas [list [expr {[$box xMin] - 2 * $pitch}] [expr {[$box yMin] - 2 * $pitch}] \
+        [expr {[$box xMax] + 2 * $pitch}] [expr {[$box yMax] + 2 * $pitch}]]
+    }
+  }
+  lassign [hold_wires $block $kept [lsort -unique $areas]] hold_records hold_obstructions
   puts "routing [dict size $routed] nets alone with [llength $windows] pin windows open in $trunk_obstructed\
-    ([llength $obstructions] obstructions); $kept nets keep their wires, [llength $held] wait"
+    ([llength $obstructions] obstructions); [llength $kept] nets keep their wires, held as\
+    [llength $hold_obstructions] obstructions; [llength $held] wait"
 } else {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
-      incr kept
+      lappend kept $net
       continue
     }
     $net clearGuides
@@ -71,7 +89,9 @@ if {[llength $names]} {
       error "net [$net getName] has [llength [$net getITerms]] cell pins and [llength [$net getBTerms]] ports but no global route"
     }
   }
-  puts "routing [dict size $routed] nets around $kept nets that keep their wires"
+  lassign [hold_wires $block $kept all] hold_records hold_obstructions
+  puts "routing [dict size $routed] nets around [llength $kept] nets that keep their wires, held as\
+    [llength $hold_obstructions] obstructions"
 }
 
 set_route_layers
@@ -84,6 +104,7 @@ if {[llength $names]} {
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
   foreach net $held { $net clearSpecial }
 }
+release_wires $hold_records $hold_obstructions
 set unrouted {}
 dict for {name net} $routed {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $name }

@@ -345,3 +345,165 @@ proc route_trunk_groups {in names plan_block prefix {mend 0}} {
   }
   return [list $in $lines $violations [expr {[clock seconds] - $start}]]
 }
+
+# Wires held during a routing call (flow/route_session.tcl). A net that keeps its wires leaves the router for the
+# call: its wire is detached, its global routes are set aside and the net is made special, without guides (the
+# router reads a special net's guides and stops on them), while its metal and cut shapes, the router's patches
+# included, stand as obstructions wherever a routed net can reach them. The router can then neither reroute a
+# wire in place (the tenth pass's ECO step found two trunk nets rerouted off M5 to M7 by the call that routed
+# every other net) nor spend a first-iteration worker on wires in place where no routed net runs: with the kept
+# wires as nets, the first iteration covered every worker on the die, and one net alone took 264 s (trunk group
+# 10 of the tenth pass).
+#
+# metal and cut boxes of a net's wire as {layer x1 y1 x2 y2}: the path shapes, every box of each via at its
+# origin, and the patches. The path iterator skips patches, so they are read as the wire's RECT entries: the
+# decoder gives the point that each one is offset from, and the raw entries (codec opcode 14 under mask 31,
+# followed by three operands, opcode 11) give the four offsets, matched in order.
+proc held_wire_boxes {net} {
+  set wire [$net getWire]
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) != 14} continue
+    set entry {}
+    for {set k 0} {$k < 4} {incr k} {
+      if {$k && ($i + $k >= $length || ([$wire getOpcode [expr {$i + $k}]] & 31) != 11)} {
+        error "net [$net getName]: patch entry $i is not followed by three operands"
+      }
+      lappend entry [$wire getData [expr {$i + $k}]]
+    }
+    lappend offsets $entry
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  set index 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set point [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$index >= [llength $offsets] || ![llength $point]} { error "net [$net getName]: patch $index without its entry or point" }
+      lassign $point x y
+      lassign [lindex $offsets $index] dx1 dy1 dx2 dy2
+      lappend boxes [list [[$decoder getLayer] getName] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      incr index
+    }
+  }
+  if {$index != [llength $offsets]} { error "net [$net getName]: the decoder read $index patches of [llength $offsets]" }
+  return $boxes
+}
+
+# holds the wires of nets: areas is a list of boxes that bound where obstructions are needed, or "all". Returns
+# {records obstructions shapes}, the records for release_wires.
+proc hold_wires {block nets areas} {
+  set tech [ord::get_db_tech]
+  set pitch [gcell_pitch $block]
+  set buckets {}
+  if {$areas ne "all"} {
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      for {set gx [expr {$x1 / $pitch}]} {$gx <= $x2 / $pitch} {incr gx} {
+        for {set gy [expr {$y1 / $pitch}]} {$gy <= $y2 / $pitch} {incr gy} { dict lappend buckets $gx,$gy $area }
+      }
+    }
+  }
+  set records {}
+  set obstructions {}
+  set layers {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { error "net [$net getName] has no wire to hold" }
+    set near 1
+    if {$areas ne "all"} {
+      # the wire's own bounding box is not readable here (a std::optional in the Tcl interface), so a net's
+      # shapes are read where its pins' bounding box, grown by ten gcells, meets an area
+      set near 0
+      set boxes [terminal_boxes $net 0]
+      if {[llength $boxes]} {
+        lassign [lindex $boxes 0] bx1 by1 bx2 by2
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          set bx1 [expr {min($bx1, $x1)}]; set by1 [expr {min($by1, $y1)}]
+          set bx2 [expr {max($bx2, $x2)}]; set by2 [expr {max($by2, $y2)}]
+        }
+        set reach [expr {10 * $pitch}]
+        for {set gx [expr {($bx1 - $reach) / $pitch}]} {!$near && $gx <= ($bx2 + $reach) / $pitch} {incr gx} {
+          for {set gy [expr {($by1 - $reach) / $pitch}]} {$gy <= ($by2 + $reach) / $pitch} {incr gy} {
+            if {[dict exists $buckets $gx,$gy]} { set near 1; break }
+          }
+        }
+      }
+    }
+    if {$near} {
+      foreach shape [held_wire_boxes $net] {
+        lassign $shape name x1 y1 x2 y2
+        if {$areas ne "all"} {
+          set inside 0
+          for {set gx [expr {$x1 / $pitch}]} {!$inside && $gx <= $x2 / $pitch} {incr gx} {
+            for {set gy [expr {$y1 / $pitch}]} {$gy <= $y2 / $pitch} {incr gy} {
+              if {![dict exists $buckets $gx,$gy]} continue
+              foreach area [dict get $buckets $gx,$gy] {
+                lassign $area ax1 ay1 ax2 ay2
+                if {$x1 < $ax2 && $ax1 < $x2 && $y1 < $ay2 && $ay1 < $y2} { set inside 1; break }
+              }
+              if {$inside} break
+            }
+          }
+          if {!$inside} continue
+        }
+        if {![dict exists $layers $name]} { dict set layers $name [$tech findLayer $name] }
+        lappend obstructions [odb::dbObstruction_create $block [dict get $layers $name] $x1 $y1 $x2 $y2]
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend records [list $net $wire $guides]
+  }
+  return [list $records $obstructions]
+}
+
+# gives the held wires back to their nets, with their global routes, and removes the obstructions
+proc release_wires {records obstructions} {
+  set tech [ord::get_db_tech]
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  foreach record $records {
+    lassign $record net wire guides
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} { error "held net [$net getName] was given a wire by the router" }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+      set copy [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
+  }
+}
