@@ -359,8 +359,7 @@ proc route_trunk_groups {in names plan_block prefix {mend 0}} {
 # origin, and the patches. The path iterator skips patches, so they are read as the wire's RECT entries: the
 # decoder gives the point that each one is offset from, and the raw entries (codec opcode 14 under mask 31,
 # followed by three operands, opcode 11) give the four offsets, matched in order.
-proc held_wire_boxes {net} {
-  set wire [$net getWire]
+proc held_wire_boxes {wire name} {
   set boxes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -389,7 +388,7 @@ proc held_wire_boxes {net} {
     set entry {}
     for {set k 0} {$k < 4} {incr k} {
       if {$k && ($i + $k >= $length || ([$wire getOpcode [expr {$i + $k}]] & 31) != 11)} {
-        error "net [$net getName]: patch entry $i is not followed by three operands"
+        error "net $name: patch entry $i is not followed by three operands"
       }
       lappend entry [$wire getData [expr {$i + $k}]]
     }
@@ -403,21 +402,29 @@ proc held_wire_boxes {net} {
     if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
       set point [$decoder getPoint]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      if {$index >= [llength $offsets] || ![llength $point]} { error "net [$net getName]: patch $index without its entry or point" }
+      if {$index >= [llength $offsets] || ![llength $point]} { error "net $name: patch $index without its entry or point" }
       lassign $point x y
       lassign [lindex $offsets $index] dx1 dy1 dx2 dy2
       lappend boxes [list [[$decoder getLayer] getName] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
       incr index
     }
   }
-  if {$index != [llength $offsets]} { error "net [$net getName]: the decoder read $index patches of [llength $offsets]" }
+  if {$index != [llength $offsets]} { error "net $name: the decoder read $index patches of [llength $offsets]" }
   return $boxes
+}
+
+# a wire's entries (opcode and operand of each) as one checksum with their count
+proc wire_signature {wire} {
+  set entries {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} { lappend entries [$wire getOpcode $i] [$wire getData $i] }
+  return [list $length [zlib crc32 [join $entries ,]]]
 }
 
 # holds the wires of nets: areas is a list of boxes that bound where obstructions are needed, or "all". Returns
 # {records obstructions shapes}, the records for release_wires.
 proc hold_wires {block nets areas} {
-  set tech [ord::get_db_tech]
+  set tech [$block getTech]
   set pitch [gcell_pitch $block]
   set buckets {}
   if {$areas ne "all"} {
@@ -456,7 +463,7 @@ proc hold_wires {block nets areas} {
       }
     }
     if {$near} {
-      foreach shape [held_wire_boxes $net] {
+      foreach shape [held_wire_boxes $wire [$net getName]] {
         lassign $shape name x1 y1 x2 y2
         if {$areas ne "all"} {
           set inside 0
@@ -485,25 +492,30 @@ proc hold_wires {block nets areas} {
     $net clearGuides
     $wire detach
     $net setSpecial
-    lappend records [list $net $wire $guides]
+    lappend records [list $net $wire $guides [wire_signature $wire]]
   }
   return [list $records $obstructions]
 }
 
-# gives the held wires back to their nets, with their global routes, and removes the obstructions
+# gives the held wires back to their nets, with their global routes, and removes the obstructions; stops when a
+# held net was given a wire meanwhile or a wire's entries changed while it was held
 proc release_wires {records obstructions} {
-  set tech [ord::get_db_tech]
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  set changed {}
   foreach record $records {
-    lassign $record net wire guides
+    lassign $record net wire guides signature
     $net clearSpecial
     if {[$net getWire] ne "NULL"} { error "held net [$net getName] was given a wire by the router" }
+    if {[wire_signature $wire] ne $signature} { lappend changed [$net getName] }
     $wire attach $net
-    foreach guide $guides {
+    set tech [[$net getBlock] getTech]
+    # a net lists its guides newest first, so they are made again from the last
+    foreach guide [lreverse $guides] {
       lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
       set copy [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
       $copy setIsJumper $jumper
       $copy setIsConnectedToTerm $connected
     }
   }
+  if {[llength $changed]} { error "[llength $changed] held wires changed while held: [lrange $changed 0 9]" }
 }

@@ -4,7 +4,7 @@ BACKEND := flow/backend.tcl $(COMMON)
 VIEW_CORNERS := SS TT FF
 
 .PHONY: cts global_route detail_route eco_route eco eco_hold finish views views-layout route route-checks-selftest $(addprefix views-,$(VIEW_CORNERS)) views-shift \
-        check-abstract check-abstract-selftest
+        check-abstract check-abstract-selftest route-hold-selftest
 
 cts: detail_place
 	@$(STAGE) cts $(FLOW_BUILD)/cts.odb "$(FLOW_BUILD)/detail_place.stamp flow/cts.tcl $(BACKEND)" \
@@ -92,6 +92,10 @@ check-abstract-selftest: views-layout
 # the route checks must name every fault planted in memory in the globally routed database
 route-checks-selftest: global_route
 	$(OPENROAD) flow/route_checks_selftest.tcl
+
+# the wires that the routing sessions hold come back unchanged, and two planted faults are refused
+route-hold-selftest: detail_route
+	$(OPENROAD) flow/route_hold_selftest.tcl
 
 # picture of the routed layout's wires, M2 to M7, from the GDS
 .PHONY: layout-picture
