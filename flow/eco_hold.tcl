@@ -319,6 +319,13 @@ foreach name [lsort -unique $touched] {
     incr destroyed
   }
 }
+# the nets that the router routes again: every net of two pins or more without a wire, since the database
+# drops a net's wire when a pin joins or leaves it (so few wires are left to remove above)
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr unwired }
+}
 set route_start [clock seconds]
 detailed_route -output_drc $reports/eco_hold_drc.rpt -verbose 1
 set route_seconds [expr {[clock seconds] - $route_start}]
@@ -348,7 +355,7 @@ write_stage_report eco_hold [list \
   "changes (hold margin $hold_margin_ps ps, setup floor $setup_floor_ps ps at the endpoint)" [concat \
     [list "delay cells added: [llength $inserted]" "cells rejected for setup: $rejected"] $lines] \
   "routing" [list \
-    "nets whose wires were removed: $destroyed" \
+    "nets without a wire before the route, routed again: $unwired (touched [llength [lsort -unique $touched]], wires removed here $destroyed)" \
     "router violations: $violations (eco_hold_drc.rpt)" \
     "detailed route time: $route_seconds s" \
     "trunk wires below M5 away from the net's pins: [llength $trunk_misses]" \
