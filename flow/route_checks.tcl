@@ -70,11 +70,11 @@ proc microns {block x1 y1 x2 y2} {
   return [format "(%.3f %.3f) (%.3f %.3f)" [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 }
 
-# wire segments of a net as {layer x1 y1 x2 y2}; a via gives one box a layer
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
-  set shapes {}
+# metal boxes of a wire as {layer x1 y1 x2 y2}, every box of each via placed at the via's origin (a via's bounding
+# box is not centred on its origin where its enclosures differ); with cuts set, the vias' cut boxes as well. The
+# router's patches are not path shapes: held_wire_boxes in flow/trunk_route.tcl reads them.
+proc wire_path_boxes {wire {cuts 0}} {
+  set boxes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -83,21 +83,27 @@ proc wire_shapes {net} {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {![$shape isVia]} {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         continue
       }
       set via [$shape getTechVia]
       if {$via eq "NULL"} { set via [$shape getVia] }
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      lassign [$shape getViaXY] x y
       foreach box [$via getBoxes] {
         set layer [$box getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {!$cuts && [$layer getType] ne "ROUTING"} continue
+        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
       }
     }
   }
-  return $shapes
+  return $boxes
+}
+
+# wire segments of a net as {layer x1 y1 x2 y2}; a via gives one box a metal layer
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  return [wire_path_boxes $wire]
 }
 
 proc guide_shapes {net} {

@@ -132,32 +132,9 @@ proc outside_boxes {area holes} {
 # obstructions. Returns the rectangles as {layer x1 y1 x2 y2}.
 set hole_margin_um 0.10
 set patch_reach_um 0.09
-# metal boxes of a net's wire as {layer x1 y1 x2 y2}, a via's enclosures placed at its origin (the via's bounding
-# box is not centred on the origin where its enclosures differ)
+# metal boxes of a net's wire as {layer x1 y1 x2 y2} (wire_path_boxes in flow/route_checks.tcl)
 proc wire_boxes {net} {
-  set boxes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {![$shape isVia]} {
-        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-    }
-  }
-  return $boxes
+  return [wire_path_boxes [$net getWire]]
 }
 #
 # With per_gcell set, as for a net routed again among every other wire, the areas are cut into gcells first:
@@ -360,27 +337,7 @@ proc route_trunk_groups {in names plan_block prefix {mend 0}} {
 # decoder gives the point that each one is offset from, and the raw entries (codec opcode 14 under mask 31,
 # followed by three operands, opcode 11) give the four offsets, matched in order.
 proc held_wire_boxes {wire name} {
-  set boxes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {![$shape isVia]} {
-        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-    }
-  }
+  set boxes [wire_path_boxes $wire 1]
   set offsets {}
   set length [$wire length]
   for {set i 0} {$i < $length} {incr i} {
