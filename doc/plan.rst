@@ -227,7 +227,7 @@ The scan chains are stitched by location after global placement and reordered on
 
 The SRAM inputs need 50 ps of hold at every corner, so hold repair puts delay cells in front of them for the fast corner, and these cost two to three times as much at SS on the long paths that end on the same pins. The descriptor queue's address, data and write enable were selected combinationally from the ingress beat decode, so its pins were the worst case: in the first routing pass they ended at -625.7 ps at SS after global routing and -1,057.7 ps at sign-off (runs/route-1.rst). The queue therefore registers the macro's write port. A write reaches the macro one cycle after ingress decodes it, and a pending write holds the port for that cycle, so a read never overtakes a committed word.
 
-The trunk is routed before every other net (flow/trunk_route.tcl), since routed with them it leaves shapes off M5 to M7 (Routing and power). Each trunk net has a window of 0.25 um around each of its pins. Two nets conflict when a window of one overlaps a global-route box of the other on any layer, or a window of the other, and a greedy colouring of the conflicts splits the trunk into groups (12 groups of 1 to 86 nets for the 237 trunk nets of the release run's global routes). Each group is routed alone, in an OpenROAD session of its own (flow/route_session.tcl), with every net that has no wire yet held back, and M2 to M4 obstructed over the group's global routes, grown by one gcell, except at the group's own windows and around the wires already in place. So a net can drop below M5 only at its own pins, and never into a neighbour's window, which is where every shape of the earlier whole-trunk attempt lay. A hole around a wire in place is grown by 100 nm, and by 90 nm more along the layer's direction for the router's patches: the kit asks 72 nm between a wide shape, as an obstruction is, and a wire on M2 to M4, and no other wire fits in such a hole. Every other net is then routed around the trunk's wires in a fresh session. Each routing call has a session of its own because the router refuses copied global routes on a second call in one session (DRT-0218, runs/clock-layers.rst, sixth attempt). The ECO stage keeps the trunk's wires, routes again with its own windows any trunk net whose pins its repairs changed, and ends with a step that rips up any trunk net that the rule check still finds off M5 to M7 and routes it alone among every other wire, with only its own windows open, before the stage's timing steps (Closing on the routed database). The third ECO step fails if it would touch a trunk net.
+The trunk is routed before every other net (flow/trunk_route.tcl), since routed with them it leaves shapes off M5 to M7 (Routing and power). Each trunk net has a window of 0.25 um around each of its pins. Two nets conflict when a window of one overlaps a global-route box of the other on any layer, or a window of the other, and a greedy colouring of the conflicts splits the trunk into groups (12 groups of 1 to 86 nets for the 237 trunk nets of the release run's global routes). Each group is routed alone, in an OpenROAD session of its own (flow/route_session.tcl), with every net that has no wire yet held back, and M2 to M4 obstructed over the group's global routes, grown by one gcell, except at the group's own windows and around the wires already in place. So a net can drop below M5 only at its own pins, and never into a neighbour's window, which is where every shape of the earlier whole-trunk attempt lay. A hole around a wire in place is grown by 100 nm, and by 90 nm more along the layer's direction for the router's patches: the kit asks 72 nm between a wide shape, as an obstruction is, and a wire on M2 to M4, and no other wire fits in such a hole. Every other net is then routed around the trunk's wires in a fresh session. In every routing call the wires already in place are held: each net that keeps its wires leaves the router for the call, its wire set aside and its shapes, the router's patches included, standing as obstructions near the nets being routed (everywhere when every other net is routed), and gets them back afterwards, which the session checks entry by entry (flow/trunk_route.tcl, hold_wires; make route-hold-selftest). The router can then neither reroute a wire in place nor spend its first iteration on the parts of the die where no routed net runs: with the wires in place as nets, one trunk net alone took 264 s, and held, 5 s (runs/trial-12-hold.rst). Each routing call has a session of its own because the router refuses copied global routes on a second call in one session (DRT-0218, runs/clock-layers.rst, sixth attempt). The ECO stage keeps the trunk's wires, routes again with its own windows any trunk net whose pins its repairs changed, and ends with a step that rips up any trunk net that the rule check still finds off M5 to M7 and routes it alone among every other wire, with only its own windows open, before the stage's timing steps (Closing on the routed database). The third ECO step fails if it would touch a trunk net.
 
 Closing on the routed database
 ------------------------------
