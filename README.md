@@ -36,8 +36,9 @@ Figures are from the release run of release 1.1 (tenth pass, runs/route-10.rst):
 The block is signed off, by the specification's rule, at release 1.1 (commit bfe120a): one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit, with an empty build folder and an empty HOME, passed as a whole. The sign-off command gave `SIGNOFF PASS` (27 passed; its record item wrote runs/signoff.csv and is not compared) and every project check and failure test passed (runs/route-10.rst). The sign-off command under the release bars (`signoff run signoff/voxelizer.toml --release`, a folder of its own) on the same build gave `SIGNOFF PASS` (28 passed) in 2,292 s (runs/route-10.rst, runs/route-10-signoff.txt).
 
 - Closed by release 1.1: clock layers (0 clock shapes above the leaf level off M5 to M7, where release 1.0 had 92), since the detailed-routing stage routes the clock trunk first, in groups of nets whose pin windows and global routes do not meet, each group alone in an OpenROAD session of its own with M2 to M4 obstructed except its own pin windows, then every other net around the trunk; the ECO stage keeps the trunk's wires and ends its first step by routing alone any trunk net still off M5 to M7 (doc/plan.rst, Clock trees; runs/clock-layers.rst). Slew after the reroute: the third ECO step buffers each net with a pin within 5% of its slew limit (two nets in this run). Setup and hold in both modes at SS, TT and FF, slew and capacitance, clock skew and insertion delay, the outline and its die-area goal, the grid and IR drop, DRC and LVS, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks.
-- Open, not a sign-off item: the trunk's groups add about 93 (77 in trial 10, with less else on the machine) minutes of detailed routing at twelve threads, beyond the hour aimed at. Each group costs a routing session of five to seven minutes whatever its size, and the conflict rule's graph has a clique of 11 nets, so no grouping under that rule needs fewer than 11 sessions (the flow uses 12; runs/clock-layers.rst, seventh entry).
-- Weaknesses found and listed: the router may reroute a kept trunk net while it repairs around it, so the flow relies on the ECO stage's last step (it routed two nets, 1,247 s, 0 router violations in this run); the stage reports' own layer check (flow/route_checks.tcl) places a via at its bounding box's centre, which is off for asymmetric vias (the project rule check and the trunk's planning use the via origin); the third ECO step's report line "nets whose wires were removed" reads 0, since the database drops a net's wire when a pin joins or leaves it, and so is no count of the nets routed again.
+- Flow after release 1.1 (commits ef5c2be to b33d4fb), judged by trial 12 on release 1.1's databases and not yet by a clean-checkout run: every routing call holds the wires already in place. A net that keeps its wires leaves the router for the call and its shapes, the router's patches included, stand as obstructions near the nets being routed; the session gives the wires back and checks them entry by entry (`make route-hold-selftest` plants two faults). In trial 12 (runs/trial-12-hold.rst) the trunk's twelve groups took 1,695 s against 4,974 s in the release run, the calls that route every other net moved no trunk wire (0 clock shapes off M5 to M7 after detailed routing, where the release run had 3, and after the ECO reroute, where it had 5), so the ECO stage's last step had nothing to route (1,265 s in the release run). Detailed routing and the ECO stage's first step took 9,246 s together, 39 minutes more than in release 1.0's run, within the hour aimed at; release 1.1's run took 93 minutes more. The calls that route every other net took 5 and 10 minutes longer, since they cannot move a trunk wire out of the way.
+- Open: a clean-checkout `make signoff` of the flow after release 1.1, which would be release 1.2; until then release 1.1 is the signed-off release and its figures stand above.
+- Weaknesses found and listed: the conflict rule's graph has a clique of 11 trunk nets, so no grouping under that rule needs fewer than 11 sessions (the flow uses 12; runs/clock-layers.rst, seventh entry); with the wires held, sessions of small groups take 21 to 53 s and the count matters little. In release 1.1's run, before the wires were held, the router rerouted two kept trunk nets while it repaired around them, and the stage reports' own layer check placed a via at its bounding box's centre, which is off for asymmetric vias; the flow after release 1.1 holds the wires and places a via at its origin (commit b33d4fb). The third ECO step's report line "nets whose wires were removed" read 0 in release 1.1's run, since the database drops a net's wire when a pin joins or leaves it; it now counts the nets without a wire before the route (commit f300680), not yet seen in a run. The router's pin access points are removed before each routing call, since with held nets it crashed writing them back; the held nets' pins then have none in the routed database; whether any later step reads them was not checked (the ECO steps ran clean in trial 12, and their global routing reads the guides, which come back).
 
 ## Releases
 
@@ -49,7 +50,7 @@ Each release is named by its commit. Figures in this README are from the release
 | 1.0 | c23dd33 | runs/route-9.rst: clean-checkout `make signoff SIGNOFF_ARGS=--record`, 16,747 s; `signoff run --release` on the same build | sign-off command `SIGNOFF PASS` in both modes and under `--release`; `make signoff` failed as a whole on `check-rules` | clock layers (92 shapes), so not signed off by the specification's rule; replaced by 1.1 |
 | candidate, not released | 456d712 | runs/route-7.rst: clean-checkout `make signoff` | `SIGNOFF FAIL`: hold at FF -3.1 ps at five stack-bank pins (the electrical and record items failed only on pending rows that nothing failed under any more); `check-rules` failed (92 shapes) | replaced by 1.0 |
 
-Commits after bfe120a change the records and documents, the stage wrapper's time table (now written under a lock, since the views' sessions finish side by side), and the third ECO step's two slack procedures, which became one (run up to legalization on trial 10's database, it chose the same cells with the same slacks); no figure here depends on them. The release run of 1.1 built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures.
+Commits after bfe120a change the records and documents, the stage wrapper's time table (now written under a lock, since the views' sessions finish side by side), the third ECO step's two slack procedures, which became one (run up to legalization on trial 10's database, it chose the same cells with the same slacks), and, from ef5c2be on, the routing sessions (held wires, above) and the third ECO step's report; no figure in the table above depends on them, and the flow at the head of main has had trial 12 only. The release run of 1.1 built the hand-off views in build/flow/views, which `make views` rebuilds from that commit: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF and the constraints of each mode. doc/integration.rst gives their figures.
 
 ## Documents
 
@@ -81,6 +82,7 @@ It runs `signoff run signoff/voxelizer.toml --only lock,design,bench,coverage,mu
 | `make four-state-sim`, `make four-state-sim-selftest` | the four-state reset simulation of the RTL and its failure test |
 | `make cts`, `make global_route`, `make detail_route`, `make eco_route`, `make eco`, `make eco_hold`, `make finish`, `make views` | the back end, one stage each, and the hand-off views in build/flow/views: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF in one session each with each corner's insertion delay, netlist, SPEF, and the constraints of each mode |
 | `make check-abstract`, `make check-abstract-selftest` | the reserved M6 and M7 tracks that an obstruction of the abstract covers, and its failure test on the tool's bloated abstract |
+| `make route-hold-selftest` | the routing sessions' held wires: the trunk of the routed database held and given back unchanged, and two planted faults refused |
 | `make check-rules`, `make check-clocks`, `make check-vt` and their `-selftest` targets | the project's checks of the routed database: manufacturability rules, clock skew and insertion delay at every corner, Vt mix |
 | `make layout-picture`, `make readme-picture`, `make pin-table` | the routed layout's picture from the GDS, the small picture by unit from the DEF, and the integration notes' pin table (doc/pins.inc) from the final database |
 | `make signoff` | the whole flow to GDS and the views, the sign-off command in both modes and every own check; fails if any of them fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
