@@ -45,3 +45,4 @@ route-9,2026-12-26,c23dd33 (clean checkout; make signoff SIGNOFF_ARGS=--record; 
 trial-10-trunk,2026-12-26,"flow of 03370ea (trunk routed first, by groups) from detailed routing on, on the release run's databases (c23dd33; 12 threads)",8,"sign-off FAIL on electrical alone (one pin 4.1 ps over the slew limit at SS, 27 passed); check-rules passes (0 clock shapes off M5 to M7); not a clean run",84993,+3.2 (sign-off),0.00,+6.0 (sign-off),0,0 router violations in every session; DRC pass,13345,runs/trial-10-trunk.rst
 trial-11-slew,2026-12-26,"third ECO step with slew repair, finish, views and make signoff of bfe120a on trial 10's eco.odb (12 threads)",8,"make signoff passes as a whole (SIGNOFF PASS, 28 passed; every own check and failure test); not a clean run",84993,+3.3 (sign-off),0.00,+6.0 (sign-off),0,0 router violations; DRC pass,13345,runs/trial-11-slew.rst
 route-10,2026-12-27,bfe120a (clean checkout; make signoff SIGNOFF_ARGS=--record; release run of release 1.1),8,"make signoff passes as a whole: sign-off PASS (27 passed, record written) and every own check and failure test; --release PASS (28 passed) on this build",84993,+3.3 at SS (sign-off; +1.4 flow extraction),0.00,+6.0 FF,0,0 router violations in every session; DRC pass,13345,runs/route-10.rst
+trial-12,2026-12-27,ef5c2be on copies of release 1.1's databases up to global routing (not a clean checkout),8,"make signoff passes as a whole on the trial build: sign-off PASS (29 passed) and every own check; trunk 1,695 s (4,974 in release 1.1), detailed routing 4,857 s, ECO first step 4,389 s",84993,+2.1 at SS (sign-off; +1.5 flow extraction),0.00,+6.9 FF,0,0 router violations in every session; DRC pass,13343,runs/trial-12-hold.rst
