@@ -123,6 +123,11 @@ The plan was reviewed before design work against the statement of work, by worki
      - medium
      - The detailed-routing stage routes the trunk first, in groups whose pin windows and global routes do not meet, each group alone in a session of its own with only its own windows open in M2 to M4, then every other net around it. The ECO stage keeps the trunk's wires, routes a touched trunk net again the same way, and ends by routing alone any trunk net still off M5 to M7 (doc/plan.rst, Clock trees).
      - the project rule check's clock-layer item on release 1.1's release run (tenth pass, runs/route-10.rst): 0 shapes off M5 to M7, after 0 on the trunk routed alone, 3 after the other nets and 5 after the ECO stage's reroute, which its last step routed alone
+   * - 23
+     - The trunk's routing in groups (finding 22) made every routing session as long as a whole-die pass of the router, whatever the group's size: the nets routed in earlier sessions stayed nets of the router's, with their wires, so its first iteration opened a worker wherever the trunk runs. Release 1.1's run took 4,974 s for the twelve groups, one net alone 264 s, and the ECO stage's last step 1,265 s for two nets; the router could also reroute a trunk net while routing the others, which is what left that step its two nets.
+     - medium
+     - Every routing call holds the wires in place: a net that keeps its wires leaves the router for the call, its shapes standing as obstructions near the routed nets, and gets its wire back afterwards, checked entry by entry (doc/plan.rst, Clock trees).
+     - trial 12 on release 1.1's databases (runs/trial-12-hold.rst): trunk 1,695 s, no trunk net rerouted after its own session, the ECO stage's last step idle, ``make signoff`` passed as a whole; ``make route-hold-selftest``; not yet a clean-checkout run
 
 Surviving mutants
 =================
