@@ -59,6 +59,8 @@ ECO stage, first step
 
 With the trunk held, the reroute of every other net left the trunk's 12,282 shapes as the detailed-routing stage had routed them (the rule check's shape count is the same after both), so the step's last part, which routes alone any trunk net still off M5 to M7, had nothing to do; in the release run it took 1,265 s for two nets that the reroute had moved. The reroute itself took 327 s more, as in the detailed-routing stage. The repairs took 187 s more for about the same number of changed cells; nothing else ran on the machine then, and the cause was not looked into.
 
+The step's last part did not run here, so its path (nets routed again among every other wire, with every other wire held) was tried on its own on this trial's ``eco_route.odb`` with the head of main's route_session.tcl, four threads, for the two nets that it routed in the release run: 101,569 nets held, 25,209 of their shapes as obstructions near the two nets, 61 s in the router and 209 s for the whole session, 0 router violations (1,247 s at twelve threads in the release run, with the wires as nets).
+
 Stage time
 ==========
 
