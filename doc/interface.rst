@@ -199,7 +199,7 @@ Ingress checks every beat against the packet in progress.
 Flow control
 ------------
 
-Every kept packet enters the descriptor queue in arrival order. The queue holds 32 packets. ``in_ready`` is low while the queue has no free entry and while the core is in reset. A beat that is dropped is still taken (``in_ready`` does not fall for it).
+Every kept packet enters the descriptor queue in arrival order. The queue holds 32 packets. ``in_ready`` is low while the queue has no free entry and while the core is in reset. A beat that is dropped is still taken and takes no entry. Ingress holds the last free entry for a beat that can end a packet (a start beat of kind 1 or 2, or a beat with ``start`` = 0 and ``index`` = 2) until it has checked the beat, so with 31 packets in the queue ``in_ready`` is low for one cycle after such a beat is taken, even when the beat is then dropped. At every other time outside reset ``in_ready`` is high.
 
 Output stream
 =============
@@ -323,7 +323,7 @@ Pass-through
 Resets
 ======
 
-Each reset is asynchronous at its pin and passes through a two-flop synchronizer on its own clock, which both asserts and releases the internal reset. Edges are counted on the reset's own clock. Edge S1 is the first rising edge after the pin falls, and E1 the first rising edge after it rises.
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer on its own clock, which both asserts and releases the internal reset. Edges are counted on the reset's own clock. Edge S1 is the first rising edge after the pin falls, and E1 the first rising edge after it rises. A pin edge that comes within the synchronizer's setup or hold window of a clock edge may be seen one edge later; S1 or E1 is then that later edge.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ For the core reset:
 
 - A beat may still be taken at S1 and S2. Such a beat, like every packet in flight, is lost.
 - ``in_ready`` and ``out_valid`` are low after S2 and stay low until E2. No beat is taken or offered at any edge from S3 to E2.
-- After E2 the block behaves as after power-up. ``in_ready`` is high by E3, so a beat offered from E1 on is taken at E3 or E4, and is processed normally.
+- After E2 the block behaves as after power-up. ``in_ready`` rises after E2, so a beat offered from E1 on is taken at E3, and is processed normally.
 - A response that was partly sent before the reset is never finished.
 
 For the fabric reset, ``map_out`` is 0 from S3 until the stages are loaded again. The bits taken at E3 and later appear on ``map_out`` two edges later. Values taken at S1 and S2 may appear for one cycle before the clear.

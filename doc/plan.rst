@@ -164,7 +164,7 @@ Records of a slot go into its partition of 40 records. The oldest slot's records
 Throughput
 ----------
 
-The peak rate is ``LANES``/8 expansions per cycle. The node rate of a run is expansions divided by (cycles times ``LANES``/8), from the first accepted beat to the last output beat. On the sustained workload (64 jobs at depth 8, half-extents uniform from 1 to 8 leaf sizes per axis, uniform random rotations, centers in the inner three quarters of the workspace, source always valid, sink always ready) it must be at least 60%.
+The peak rate is ``LANES``/8 expansions per cycle. The node rate of a run is expansions divided by (cycles times ``LANES``/8), from the first accepted beat to the last output beat. On the sustained workload (64 jobs at depth 8, half-extents uniform from 512 to 4,096 units on each axis (1 to 8 leaf sides at depth 8), uniform random rotations, centers uniform over the inner three quarters of each axis (16,384 to 114,687 units above the origin), source always valid, sink always ready) it must be at least 60%.
 
 Clocks and resets
 =================
