@@ -128,7 +128,7 @@ OWN_CHECK_JOBS ?= 3
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-rules check-rules-selftest check-clocks \
               check-clocks-selftest check-vt check-vt-selftest scan-sim scan-sim-selftest four-state-sim \
               four-state-sim-selftest four-state-sim-netlist four-state-sim-netlist-selftest check-abstract \
-              check-abstract-selftest route-hold-selftest
+              check-abstract-selftest route-hold-selftest check-scan-enable check-scan-enable-selftest
 signoff: finish views
 	@mkdir -p build/signoff
 	@rm -f $(addprefix build/signoff/,$(addsuffix .rc,$(OWN_CHECKS)))

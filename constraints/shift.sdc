@@ -12,8 +12,8 @@ create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 set_clock_uncertainty -setup 30 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
-# shift mode holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
+# the scan enable is timed here as a port on both clocks (below), with no case analysis: a constant would leave
+# its paths to the scan flops, the clock gates' test enables and the SRAM enable gates untimed
 
 source [file join [file dirname [info script]] common.sdc]
 

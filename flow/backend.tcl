@@ -85,7 +85,7 @@ proc scene_tns {corner side} {
 proc sink_latencies {} {
   sta::worst_slack_cmd max
   set found {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_sink_pins] {
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {

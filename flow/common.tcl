@@ -78,6 +78,60 @@ proc apply_padding {} {
 set place_density 0.6
 set lane_share 0.8
 
+# The sinks of a clock, read from its nets' loads: from the clock's source port, through the tree's buffers,
+# inverters, delay cells and clock gates (input A or CLK), every other load whose Liberty pin is a clock, at
+# a register or a macro. all_registers -clock_pins gives only the clock pins that launch data, so it leaves
+# out a stack bank's write clock (wclk), which only captures. Returns {{pin parity} ...} of the sinks, parity
+# 1 behind an odd number of inverters, and the list of the other loads of the clock's nets.
+proc clock_sinks {clock_name} {
+  set sources [get_property [get_clocks $clock_name] sources]
+  if {[llength $sources] != 1 || ![[lindex $sources 0] is_top_level_port]} {
+    error "clock $clock_name has no single source port"
+  }
+  set net [[[lindex $sources 0] term] net]
+  if {$net eq "NULL"} { error "the source port of $clock_name has no net" }
+  set nets [list [list $net 0]]
+  set seen {}
+  set sinks {}
+  set others {}
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net parity
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_property [$pin instance] ref_name]
+      if {[regexp {^(BUF|INV|HB|ICG)} $cell] && [get_property $pin lib_pin_name] in {A CLK}} {
+        set next [expr {[string match INV* $cell] ? 1 - $parity : $parity}]
+        foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+          if {[$output net] ne "NULL"} { lappend nets [list [$output net] $next] }
+        }
+      } elseif {[$pin liberty_port] ne "NULL" && [get_property [$pin liberty_port] is_clock]} {
+        lappend sinks [list $pin $parity]
+      } else {
+        lappend others $pin
+      }
+    }
+  }
+  return [list $sinks $others]
+}
+
+# the sink pins of the clocks named, or of every clock that has a source port
+proc clock_sink_pins {{clock_names {}}} {
+  if {![llength $clock_names]} {
+    foreach clock [all_clocks] {
+      if {[llength [get_property $clock sources]]} { lappend clock_names [get_property $clock name] }
+    }
+  }
+  set pins {}
+  foreach name $clock_names {
+    foreach entry [lindex [clock_sinks $name] 0] { lappend pins [lindex $entry 0] }
+  }
+  return $pins
+}
+
 proc stage_done {name} {
   global build
   write_db $build/$name.odb

@@ -108,12 +108,12 @@ extract_to $build/eco.spef
 read_built_constraints
 
 # the flow's view of two sign-off items: pins over their Liberty slew limit at any corner, and the worst
-# register clock pin slew at TT, against sign-off's 60 ps there
+# register and macro clock pin slew at TT, against sign-off's 60 ps there
 set slew_pins [sta::max_slew_violation_count]
 set clock_worst 0.0
 set clock_worst_pin none
 set clock_over 0
-foreach pin [all_registers -clock_pins] {
+foreach pin [clock_sink_pins] {
   set vertex [lindex [$pin vertices] 0]
   set slew 0.0
   foreach transition {rise fall} {
@@ -142,5 +142,5 @@ write_stage_report eco [list \
   "timing after the Vt swaps, extracted" [timing_lines] \
   "slew, extracted" [list \
     "pins over their slew limit at some corner: $slew_pins" \
-    [format "worst register clock pin slew at TT: %.1f ps at %s; %d pins over 60 ps" $clock_worst $clock_worst_pin $clock_over]] \
+    [format "worst register and macro clock pin slew at TT: %.1f ps at %s; %d pins over 60 ps" $clock_worst $clock_worst_pin $clock_over]] \
   "clock arrival (ps)" [clock_lines]]

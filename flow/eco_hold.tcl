@@ -254,13 +254,49 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 }
+
+# Shift mode times scan_en on both clocks from each clock's mean register arrival (constraints/shift.sdc), and
+# clk_fabric's registers are clocked earlier than clk_core's late ones, so that scan_en, which this session's
+# functional constraints hold at 0, missed hold in shift mode at clk_core's scan flops and at the stack banks'
+# write enables: -48.7 ps at SS and -40.7 ps at FF on the flow's clock-tree database (runs/route-11.rst). A chain
+# of delay cells at the port delays it to every load at once, with some 4 ns of setup to spare in shift mode;
+# four HB4xp67 gave 146 ps at FF on that database, and three leave about 60 ps of hold after the misses. The
+# check of shift mode (make check-scan-enable) and sign-off judge the result.
+set scan_enable_delays 3
+set scan_enable_cell HB4xp67_ASAP7_75t_L
+set scan_enable_port [$block findBTerm scan_en]
+if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} { error "no scan_en port net" }
+set port_box [[lindex [$scan_enable_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+lappend touched [[$scan_enable_port getNet] getName]
+for {set k 0} {$k < $scan_enable_delays} {incr k} {
+  insert_buffer -buffer_cell [lindex [get_lib_cells $scan_enable_cell] 0] -net [[$scan_enable_port getNet] getName] \
+    -location [list $port_x $port_y] -buffer_name scan_enable_delay_$k -net_name scan_enable_delay_net_$k
+}
+# the chain from the port: its cells, and every net along it for the route
+set scan_enable_cells {}
+set net [$scan_enable_port getNet]
+for {set k 0} {$k < $scan_enable_delays} {incr k} {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $scan_enable_cell} {
+    error "the scan_en chain's net [$net getName] does not feed one $scan_enable_cell"
+  }
+  set inst [[lindex $loads 0] getInst]
+  lappend scan_enable_cells [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+  lappend touched [[$scan_enable_port getNet] getName] [$net getName]
+}
+set scan_enable_lines [list [format "%d %s cells between the scan_en port at (%.2f, %.2f) and its %d loads" \
+  $scan_enable_delays $scan_enable_cell $port_x $port_y [llength [$net getITerms]]]]
 set_dont_use [get_lib_cells */HB*]
 set repaired_timing [timing_lines]
 
 # only the new cells move while they are legalized, within a few rows of their pins
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]]} continue
+  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]] || \
+      [$inst getName] in $scan_enable_cells} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -299,6 +335,11 @@ foreach buffer $slew_inserted {
       [expr {double($by) / $dbu}] $distance [[$driver getInst] getName] [[$driver getMTerm] getName]]
     if {$distance > $max_distance_um} { lappend far $buffer }
   }
+}
+foreach name $scan_enable_cells {
+  lassign [[$block findInst $name] getLocation] bx by
+  lappend scan_enable_lines [format "%s at (%.2f, %.2f), %.2f um from the port" $name [expr {double($bx) / $dbu}] \
+    [expr {double($by) / $dbu}] [expr {abs(double($bx) / $dbu - $port_x) + abs(double($by) / $dbu - $port_y)}]]
 }
 if {[llength $far]} { error "cells legalized more than $max_distance_um um from their pins or drivers: $far" }
 set legal_timing [timing_lines]
@@ -354,6 +395,7 @@ write_stage_report eco_hold [list \
     [list "pins before: [llength $slew_before]" "buffers added: [llength $slew_inserted]"] $slew_lines] \
   "changes (hold margin $hold_margin_ps ps, setup floor $setup_floor_ps ps at the endpoint)" [concat \
     [list "delay cells added: [llength $inserted]" "cells rejected for setup: $rejected"] $lines] \
+  "scan enable delay (shift-mode hold; this session times the functional mode, where scan_en is 0)" $scan_enable_lines \
   "routing" [list \
     "nets without a wire before the route, routed again: $unwired (touched [llength [lsort -unique $touched]], wires removed here $destroyed)" \
     "router violations: $violations (eco_hold_drc.rpt)" \

@@ -71,7 +71,7 @@ proc pin_terms {iterm kind} {
   return $found
 }
 set far {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [clock_sink_pins] {
   set slew [clock_pin_slew_ps $pin TT]
   if {$slew <= $clock_slew_ps} continue
   set iterm [sta::sta_to_db_pin $pin]

@@ -34,7 +34,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set clock [get_clocks $name]
     set edge [expr {[lindex [$clock waveform] 0] * 1e12}]
     set delays {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
+    foreach pin [clock_sink_pins [list $name]] {
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival * $ps) > 1e6} { error "no clock arrival at [get_full_name $pin]" }
       lappend delays [expr {$arrival * $ps - $edge}]

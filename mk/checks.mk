@@ -7,7 +7,8 @@ TREE_DB ?= $(FLOW_BUILD)/cts.odb
 CLOCK_DB ?= $(ROUTED_DB)
 CLOCK_CORNERS := SS TT FF
 
-.PHONY: check-rules check-rules-selftest check-clocks check-clocks-selftest check-vt check-vt-selftest
+.PHONY: check-rules check-rules-selftest check-clocks check-clocks-selftest check-vt check-vt-selftest \
+        check-scan-enable check-scan-enable-selftest
 
 check-rules: finish
 	CHECK_DB=$(ROUTED_DB) $(CHECK_OPENROAD) flow/check/rules.tcl
@@ -36,8 +37,9 @@ check-clocks: finish
 	done; \
 	if [ -n "$$failed" ]; then echo "clock check failed at$$failed"; exit 1; fi
 
-# a flop moved onto the clock port's net must fail skew, named as the earliest sink, and a corner
-# without Liberty must fail as such; the link only gives that run a report of its own
+# a flop moved onto the clock port's net must fail skew, named as the earliest sink, a stack bank's write clock
+# behind a chain of delay cells must fail skew, named as the latest sink, and a corner without Liberty must
+# fail as such; the link only gives that run a report of its own
 check-clocks-selftest: cts
 	CHECK_DB=$(TREE_DB) BAD_DB=$(FLOW_BUILD)/clocks_bad.odb $(CHECK_OPENROAD) flow/check/bad_clocks.tcl
 	@if CHECK_DB=$(FLOW_BUILD)/clocks_bad.odb CHECK_CORNER=SS $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_bad_check.txt; then \
@@ -46,6 +48,13 @@ check-clocks-selftest: cts
 	  cat $(FLOW_BUILD)/reports/clocks_bad_check.txt; echo "clock check failed the copy, but not on the early flop's skew"; exit 1; \
 	fi
 	@grep '^MISS skew clk_fabric' $(FLOW_BUILD)/reports/clocks_bad_check.txt
+	CHECK_DB=$(TREE_DB) BAD_DB=$(FLOW_BUILD)/clocks_bad_wclk.odb $(CHECK_OPENROAD) flow/check/bad_wclk.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/clocks_bad_wclk.odb CHECK_CORNER=SS $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_bad_wclk_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/clocks_bad_wclk_check.txt; echo "clock check passed a late stack bank write clock"; exit 1; \
+	elif ! grep -q '^MISS skew clk_core: .* to .* at selftest_late_bank/wclk, limit' $(FLOW_BUILD)/reports/clocks_bad_wclk_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/clocks_bad_wclk_check.txt; echo "clock check failed the copy, but not on the late write clock's skew"; exit 1; \
+	fi
+	@grep '^MISS skew clk_core' $(FLOW_BUILD)/reports/clocks_bad_wclk_check.txt
 	@mkdir -p $(FLOW_BUILD)/no_lib
 	@ln -sf $(abspath $(TREE_DB)) $(FLOW_BUILD)/clocks_no_lib.odb
 	@if CHECK_DB=$(FLOW_BUILD)/clocks_no_lib.odb CHECK_CORNER=SS CHECK_LIB_DIR=$(FLOW_BUILD)/no_lib $(CHECK_OPENROAD) flow/check/clock_check.tcl > $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; then \
@@ -54,7 +63,31 @@ check-clocks-selftest: cts
 	  cat $(FLOW_BUILD)/reports/clocks_no_lib_check.txt; echo "clock check failed without Liberty, but not on the Liberty"; exit 1; \
 	fi
 	@grep '^MISS liberty' $(FLOW_BUILD)/reports/clocks_no_lib_check.txt
-	@echo "clock check rejected the early flop and the missing corner, as it must"
+	@echo "clock check rejected the early flop, the late write clock and the missing corner, as it must"
+
+# scan_en in shift mode, one openroad session a corner: every corner runs, and any miss fails the target
+check-scan-enable: finish
+	@failed=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CHECK_DB=$(ROUTED_DB) CHECK_CORNER=$$corner $(CHECK_OPENROAD) flow/check/scan_enable_check.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan enable check failed at$$failed"; exit 1; fi
+
+# with scan_en held at 1, as the shift-mode constraints once held it, the check must fail on every kind of
+# pin for want of a timed path
+check-scan-enable-selftest: cts
+	@if CHECK_DB=$(TREE_DB) CHECK_CORNER=SS CHECK_PLANT_CASE=1 $(CHECK_OPENROAD) flow/check/scan_enable_check.tcl > $(FLOW_BUILD)/reports/scan_enable_bad_check.txt; then \
+	  cat $(FLOW_BUILD)/reports/scan_enable_bad_check.txt; echo "scan enable check passed with scan_en held constant"; exit 1; \
+	fi
+	@for kind in "scan flop SE" "clock gate SE" "SRAM enable"; do \
+	  for check in setup hold; do \
+	    if ! grep -q "^MISS $$check $$kind: no timed path" $(FLOW_BUILD)/reports/scan_enable_bad_check.txt; then \
+	      cat $(FLOW_BUILD)/reports/scan_enable_bad_check.txt; echo "scan enable check missed the constant on $$check $$kind"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	@grep '^MISS' $(FLOW_BUILD)/reports/scan_enable_bad_check.txt
+	@echo "scan enable check rejected scan_en held constant on every kind of pin, as it must"
 
 check-vt: finish
 	CHECK_DB=$(ROUTED_DB) $(CHECK_OPENROAD) flow/check/vt_mix.tcl
