@@ -83,7 +83,7 @@ It runs `signoff run signoff/voxelizer.toml --only lock,design,bench,coverage,mu
 | `make cts`, `make global_route`, `make detail_route`, `make eco_route`, `make eco`, `make eco_hold`, `make finish`, `make views` | the back end, one stage each, and the hand-off views in build/flow/views: GDS, the abstract with the reserved tracks open, Liberty for SS, TT and FF in one session each with each corner's insertion delay, netlist, SPEF, and the constraints of each mode |
 | `make check-abstract`, `make check-abstract-selftest` | the reserved M6 and M7 tracks that an obstruction of the abstract covers, and its failure test on the tool's bloated abstract |
 | `make route-hold-selftest` | the routing sessions' held wires: the trunk of the routed database held and given back unchanged, and two planted faults refused |
-| `make check-rules`, `make check-clocks`, `make check-vt` and their `-selftest` targets | the project's checks of the routed database: manufacturability rules, clock skew and insertion delay at every corner, Vt mix |
+| `make check-rules`, `make check-clocks`, `make check-vt`, `make check-scan-enable` and their `-selftest` targets | the project's checks of the routed database: manufacturability rules, clock skew and insertion delay at every corner over every clock pin on the clock nets (both clocks of each stack bank), Vt mix, and the shift-mode paths from `scan_en` to the scan flops, the clock gates' test enables and the SRAM enables, timed and met at every corner |
 | `make layout-picture`, `make readme-picture`, `make pin-table` | the routed layout's picture from the GDS, the small picture by unit from the DEF, and the integration notes' pin table (doc/pins.inc) from the final database |
 | `make signoff` | the whole flow to GDS and the views, the sign-off command in both modes and every own check; fails if any of them fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make ci` | the CI command above |
