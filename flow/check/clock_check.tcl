@@ -49,6 +49,7 @@ puts $report "parasitics $parasitics"
 # so a stack bank's write clock counts beside its read clock
 puts $report "latency and skew from late arrivals, in ps"
 set ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+set sink_ids {}
 foreach clock {clk_core clk_fabric} {
   lassign [clock_sinks $clock] sinks others
   lassign [lmap edge [[get_clocks $clock] waveform] { expr {$edge * 1e12} }] rise_edge fall_edge
@@ -67,19 +68,11 @@ foreach clock {clk_core clk_fabric} {
     lappend latencies [list [expr {$arrival * $ps - $edge}] [get_full_name $pin]]
   }
   set other_names [lmap pin $others { get_full_name $pin }]
-  # every register clock pin that the timer gives this clock is among the sinks
-  set sink_names {}
-  foreach entry $sinks { dict set sink_names [get_full_name [lindex $entry 0]] 1 }
-  set missing {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-    if {![dict exists $sink_names [get_full_name $pin]]} { lappend missing [get_full_name $pin] }
-  }
+  foreach entry $sinks { dict set sink_ids [[sta::sta_to_db_pin [lindex $entry 0]] getId] 1 }
   item "sinks $clock" [expr {[llength $latencies] > 0 && ![llength $untimed]}] \
     "[llength $sinks] register and macro clock pins ($macro_pins at macros), [llength $untimed] without a clock arrival[examples $untimed]"
   item "loads $clock" [expr {![llength $others]}] \
     "[llength $others] loads of the clock's nets that are neither a tree cell's input nor a clock pin[examples $other_names]"
-  item "registers $clock" [expr {![llength $missing]}] \
-    "[llength $missing] register clock pins of the clock that its nets do not reach through the tree[examples $missing]"
   if {![llength $latencies]} continue
 
   set latencies [lsort -real -index 0 $latencies]
@@ -94,6 +87,30 @@ foreach clock {clk_core clk_fabric} {
   item "skew $clock" [expr {$skew <= $skew_limit}] \
     [format "%.1f ps, from %.1f ps at %s to %.1f ps at %s, limit %.0f ps" $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
 }
+# every Liberty clock pin of a register or a macro is a sink of one of the clocks, so that a pin cut off the
+# tree, or clocked by no clock, fails here rather than drop out of the figures above
+set clock_pin_names {}
+set off_tree {}
+set clock_pin_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV|HB|ICG)} $master]} continue
+  if {![dict exists $clock_pin_names $master]} {
+    set names {}
+    foreach lib_pin [get_lib_pins -quiet */$master/*] {
+      if {[get_property $lib_pin is_clock]} { lappend names [get_full_name $lib_pin] }
+    }
+    dict set clock_pin_names $master [lsort -unique $names]
+  }
+  foreach name [dict get $clock_pin_names $master] {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} continue
+    incr clock_pin_count
+    if {![dict exists $sink_ids [$iterm getId]]} { lappend off_tree "[$inst getName]/$name" }
+  }
+}
+item "clock pins" [expr {$clock_pin_count > 0 && ![llength $off_tree]}] \
+  "$clock_pin_count register and macro clock pins, [llength $off_tree] not a sink of clk_core or clk_fabric[examples $off_tree]"
 puts "parasitics $parasitics, Liberty [join [lmap path $libraries { file tail $path }] { }]"
 
 finish

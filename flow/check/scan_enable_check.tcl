@@ -1,7 +1,8 @@
 # the scan enable in shift mode at one corner: openroad -exit scan_enable_check.tcl with CHECK_DB and CHECK_CORNER
 # set. The shift-mode constraints time scan_en as a port on both clocks; this check finds the timed paths from it
 # to each kind of pin that it enables (the scan flops' SE, the clock gates' test enable SE and the SRAM macros'
-# enables behind their scan_en gates) and fails where a kind has no timed path, or a path misses setup or hold.
+# enables behind their scan_en gates) and fails where a pin of a kind has no timed path, or a path misses setup or
+# hold.
 # With CHECK_PLANT_CASE=1 it adds the constant that the shift-mode constraints once held scan_en at, for its
 # failure test (make check-scan-enable-selftest).
 source [file join [file dirname [info script]] .. common.tcl]
@@ -97,7 +98,7 @@ foreach {kind pins} $kinds {
       item "$check $kind" 0 "no timed path from scan_en to any of [llength $pins] pins"
       continue
     }
-    item "$check $kind" [expr {$worst >= 0.0}] \
+    item "$check $kind" [expr {$worst >= 0.0 && [dict size $timed] == [llength $pins]}] \
       [format "%d of %d pins timed from scan_en, worst slack %.1f ps at %s" [dict size $timed] [llength $pins] $worst $worst_pin]
     set path_file $reports/[file rootname [file tail $db_path]]_scan_enable_path_$corner.txt
     report_checks -from $scan_en -to $worst_object -path_delay $side -format full -digits 1 -no_line_splits > $path_file
