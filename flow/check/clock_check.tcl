@@ -48,6 +48,10 @@ puts $report "parasitics $parasitics"
 # sinks are the loads of the clock's nets that Liberty marks as clock pins (clock_sinks, flow/common.tcl),
 # so a stack bank's write clock counts beside its read clock
 puts $report "latency and skew from late arrivals, in ps"
+
+# a pin's arrival property reads the timing graph without building it, and with the extraction just read it
+# crashed the session on the routed database; a slack query first builds the graph and its arrivals
+sta::worst_slack_cmd max
 set ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
 set sink_ids {}
 foreach clock {clk_core clk_fabric} {
