@@ -45,8 +45,8 @@ sdc = ["constraints/shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "each reset pin is asynchronous and reaches only its own domain's two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "each reset pin is asynchronous and reaches only its own domain's two-flop synchronizer; shift mode holds scan_en at no constant, so the synchronizers' first stages take the pins there too"
 
 [[inserted]]
 hold = { scan_en = 0 }
