@@ -47,3 +47,4 @@ trial-11-slew,2026-12-26,"third ECO step with slew repair, finish, views and mak
 route-10,2026-12-27,bfe120a (clean checkout; make signoff SIGNOFF_ARGS=--record; release run of release 1.1),8,"make signoff passes as a whole: sign-off PASS (27 passed, record written) and every own check and failure test; --release PASS (28 passed) on this build",84993,+3.3 at SS (sign-off; +1.4 flow extraction),0.00,+6.0 FF,0,0 router violations in every session; DRC pass,13345,runs/route-10.rst
 trial-12,2026-12-27,ef5c2be on copies of release 1.1's databases up to global routing (not a clean checkout),8,"make signoff passes as a whole on the trial build: sign-off PASS (29 passed) and every own check; trunk 1,695 s (4,974 in release 1.1), detailed routing 4,857 s, ECO first step 4,389 s",84993,+2.1 at SS (sign-off; +1.5 flow extraction),0.00,+6.9 FF,0,0 router violations in every session; DRC pass,13343,runs/trial-12-hold.rst
 route-11,2026-12-27,"stages of 776ddc2 (clean checkout, 12 threads); make signoff SIGNOFF_ARGS=--record of 35a8610 on that build; release 1.2",8,"make signoff passes as a whole: sign-off PASS (27 passed, record written) and every own check and failure test; scan_en timed in shift mode (hold +69.4 ps at FF); clock check over 11,616 sinks; --release not run",84993,+2.1 at SS (sign-off; +1.5 flow extraction),0.00,+6.9 FF,0,0 router violations in every session; DRC pass,13343,runs/route-11.rst
+route-12,2026-12-28,"9b0b523 (clean checkout, 12 threads, one uninterrupted make signoff SIGNOFF_ARGS=--record); release 1.3",8,"make signoff passes as a whole: sign-off PASS (27 passed, record written) and every own check and failure test; --release PASS (28 passed) on the same build; databases byte-identical to route-11",84993,+2.1 at SS (sign-off; +1.5 flow extraction),0.00,+6.9 FF,0,0 router violations in every session; DRC pass,13343,runs/route-12.rst
