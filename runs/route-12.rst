@@ -72,7 +72,7 @@ The sign-off command's timing tables (build/signoff/voxelizer/timing, every mode
 The scan enable from each launch clock
 ======================================
 
-The scan-enable check keeps one path for each pin, the worst over both clocks that its budgets name, so a budget missing on one clock would go unseen (a listed weakness). A probe copy of the check that keeps up to eight paths to each pin and groups them by launch clock was run at FF and SS on release 1.2's routed database, which is byte-identical to this pass's. Each launch clock reaches every pin of each kind in hold. In setup at FF the probe found ``clk_core`` launches at only 13 of the 20 SRAM enables (every pin at SS). The cause was not examined, so the probe does not show a ``clk_core`` setup path to every SRAM enable at FF.
+The scan-enable check keeps one path for each pin, the worst over both clocks that its budgets name, so a budget missing on one clock would go unseen (a listed weakness). A probe copy of the check that keeps up to eight paths to each pin and groups them by launch clock was run at FF and SS on release 1.2's routed database, which is byte-identical to this pass's. Each launch clock reaches every pin of each kind in hold. In setup at FF the probe found ``clk_core`` launches at only 13 of the 20 SRAM enables (every pin at SS). Run again at FF on the SRAM enables alone with 64 paths to each pin, it found setup paths from both clocks at all 20 (worst +5,122.8 ps from ``clk_core``, +5,105.0 from ``clk_fabric``), so the eight paths of the first probe were all taken by ``clk_fabric`` launches at seven pins.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ Release 1.3 (commit 9b0b523) is signed off. One uninterrupted `make signoff SIGN
 
 - Closed by releases 1.2 and 1.3: `scan_en` is timed in shift mode. The shift-mode constraints held it at 1, so its budgets timed nothing. They now hold it at no constant, and three delay cells at the pin mend the shift-mode hold that its `clk_fabric` budget sets at `clk_core`'s loads (-48.7 ps at SS and -40.7 ps at FF on the clock-tree database without them). On the routed build, `make check-scan-enable` times every scan flop's SE, every clock gate's test enable and every SRAM enable from `scan_en` at SS, TT and FF, with hold +69.4 ps or more at FF. The clock check, the stage reports, the ECO stage's clock-slew scans and the views' insertion files count every clock pin on the clock nets, so the five stack banks' write clocks are now counted. Skew and insertion pass at every corner over all 11,616 sinks, and at FF a write clock is the second latest sink (188.3 ps against 191.1). Every routing call holds the wires already in place (commits ef5c2be to b33d4fb). Detailed routing and the ECO stage's first step took 7,742 s in release 1.2's run (7,103 s in release 1.3's), 14 minutes more than in release 1.0's run and within the hour aimed at, with 0 clock shapes off M5 to M7 after each. Setup and hold in both modes at SS, TT and FF, slew and capacitance, the outline and its die-area goal, the grid and IR drop, DRC and LVS, the scan shift and four-state simulations, the Vt mix and the abstract's reserved tracks are unchanged from trial 12.
 - Open: nothing of the specification's targets.
-- Weaknesses found and listed: the scan-enable check takes the worst path to each pin over both launch clocks, so a budget that went missing on one clock would still leave every pin timed. A probe that groups the paths by launch clock found hold met from each clock at every pin (worst +69.4 ps from `clk_core` and +82.6 from `clk_fabric` at FF), but at FF it found `clk_core` setup paths to only 13 of the 20 SRAM enables, for a cause not examined (runs/route-12.rst). The scan enable's chain was sized on the clock-tree database's estimates; the routed hold at FF came out within 3 ps of them. The conflict rule's graph has a clique of 11 trunk nets, so no grouping under that rule needs fewer than 11 sessions. With the wires held, sessions of small groups take 19 to 49 s, so the count matters little. The router's pin access points are removed before each routing call, since with held nets it crashed writing them back. The held nets' pins then have none in the routed database, and whether any later step reads them was not checked (the ECO steps ran clean).
+- Weaknesses found and listed: the scan-enable check takes the worst path to each pin over both launch clocks, so a budget that went missing on one clock would still leave every pin timed. A probe that groups the paths by launch clock found hold met from each clock at every pin (worst +69.4 ps from `clk_core` and +82.6 from `clk_fabric` at FF), and setup met from each clock at every pin once it kept 64 paths a pin (runs/route-12.rst). The project's check was not changed. The scan enable's chain was sized on the clock-tree database's estimates; the routed hold at FF came out within 3 ps of them. The conflict rule's graph has a clique of 11 trunk nets, so no grouping under that rule needs fewer than 11 sessions. With the wires held, sessions of small groups take 19 to 49 s, so the count matters little. The router's pin access points are removed before each routing call, since with held nets it crashed writing them back. The held nets' pins then have none in the routed database, and whether any later step reads them was not checked (the ECO steps ran clean).
 
 ## Releases
 
